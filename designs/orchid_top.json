@@ -1,0 +1,37 @@
+{
+  "top": "orchid_top",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/shard_*.sv",
+    "rtl/orchid_shard.sv",
+    "rtl/top_*.sv",
+    "rtl/orchid_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "tck", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "orchid_tb",
+    "files": ["tb/orchid_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=shard_rate", "+test=hotkey", "+test=latency"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/orchid_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "orchid_shard"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/orchid_top.sdc"]},
+  "goal": {"figure": "bench_virus_kevent_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
