@@ -184,7 +184,7 @@ The hot-key loop runs from edge 11 to edge 13, so one key takes one operation ev
 
 Order records have the same read-after-write hazard on the 10-bit slot.
 A cancel or fill right behind an add or another update of its slot must see the newer record, so the order stage forwards in-flight record writes by slot.
-The touch table forwards a book-top update to an add of the same instrument right behind it in the same way.
+A book-top update writes the touch table as it leaves the ingress FIFO, at edge 3, which is before any later add reads it, so the touch table needs no forwarding.
 
 ``DECAY_MULS`` sets the number of 24 x 16 decay multipliers in a shard, 2 or 4.
 With 4, each volume has its own multiplier.
