@@ -33,7 +33,9 @@ switch $mode {
     # March C- runs at the core clock with scan off and all six wrappers on their BIST port.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_nets u_mbist.busy_q] -filter "direction == output"]
+    # The engine's busy register drives the BIST select of every wrapper. Its flop has only an
+    # inverted output, so QN is held at 0.
+    set_case_analysis 0 [get_pins {u_mbist.busy_q*/QN}]
   }
 }
 

@@ -2,6 +2,10 @@ include = "signoff/orchid_top.limits.toml"
 design = "designs/orchid_top.json"
 patience = 3
 
+# The shard's views, which an early run may take from a placed shard by -D shard_views=FOLDER
+[vars]
+shard_views = "build/orchid_shard"
+
 [files]
 synth = "build/orchid_top/1_synth.v"
 odb = "build/orchid_top/6_final.odb"
@@ -31,9 +35,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "orchid_shard"
-lef = "build/orchid_shard/orchid_shard.lef"
+lef = "$shard_views/orchid_shard.lef"
 gds = "build/orchid_shard/6_final.gds"
-lib = { slow = "build/orchid_shard/orchid_shard_SS.lib", typical = "build/orchid_shard/orchid_shard_TT.lib", fast = "build/orchid_shard/orchid_shard_FF.lib" }
+lib = { slow = "$shard_views/orchid_shard_SS.lib", typical = "$shard_views/orchid_shard_TT.lib", fast = "$shard_views/orchid_shard_FF.lib" }
 
 # CROSSINGS
 [[crossing]]
@@ -47,6 +51,30 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift", "mbist"]
 reason = "core reset in the test modes, where the synchronizer stays off the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_q"]
+reason = "MBIST_CTRL run bit, a level that starts the engines on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_control.status_done_q", "u_test_control.status_busy_q"]
+reason = "MBIST done and busy levels read back in the tck domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q", "u_shard*.bist_fail"]
+reason = "fail bits are stable a cycle before done rises, and the TAP captures them only under its synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = """
+The TAP state register resets to Test-Logic-Reset, whose only other successor is Run-Test/Idle,
+one bit away, and every other TAP register loads its reset value in Test-Logic-Reset. A release
+of trst_n close to a tck edge can therefore only leave the TAP in one of those two states.
+"""
 
 # SCAN
 [[inserted]]
