@@ -19,7 +19,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_shard0",
-    "plusargs": ["+test=workload", "+test=shard_rate", "+test=hotkey", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shard_rate",
+      "+test=hotkey",
+      "+test=latency",
+      "+test=random",
+      "+test=stalls",
+      "+test=config",
+      "+test=hazards",
+      "+test=ticks",
+      "+test=core_reset",
+      "+test=tap_reset",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/orchid_model.py",

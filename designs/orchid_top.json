@@ -25,7 +25,20 @@
     "files": ["tb/orchid_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=shard_rate", "+test=hotkey", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shard_rate",
+      "+test=hotkey",
+      "+test=latency",
+      "+test=random",
+      "+test=stalls",
+      "+test=config",
+      "+test=hazards",
+      "+test=ticks",
+      "+test=core_reset",
+      "+test=tap_reset",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/orchid_model.py",
