@@ -22,6 +22,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # CASE ANALYSIS
 switch $mode {
+  flow {}
   func {
     # Functional operation has scan and the SRAM read bypass off.
     set_case_analysis 0 [get_ports test_mode]
@@ -38,6 +39,9 @@ switch $mode {
     # The engine's busy register drives the BIST select of every wrapper. Its flop has only an
     # inverted output, so QN is held at 0.
     set_case_analysis 0 [get_pins {u_mbist.busy_q*/QN}]
+  }
+  default {
+    error "no constraints for mode $mode"
   }
 }
 
