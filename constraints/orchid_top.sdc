@@ -70,7 +70,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports {alert_valid alert_data[*]}]
 set_input_delay {*}$core_clock -max $egress [get_ports alert_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports alert_ready]
 
-# scan
+# scan and test mode
 set_input_delay {*}$core_clock -max $scan [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core_clock -max $scan [get_ports {scan_out[*]}]
@@ -84,14 +84,16 @@ set_output_delay {*}$test_clock -max $test_access [get_ports tdo]
 set_output_delay {*}$test_clock -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# rst_n and trst_n are asserted at any time and released through synchronizers, so each is bounded
-# to one core period and has no hold check.
+# rst_n is released through its synchronizer, and a release of trst_n can only move the TAP between
+# Test-Logic-Reset and Run-Test/Idle. Both are asynchronous, so each is bounded to one core period
+# and has no hold check.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # CLK AND TCK CROSSINGS
-# The two clocks are asynchronous and meet only at two-flop synchronizers. Each crossing is bounded to
-# one core period, so that the first stage has most of a cycle to settle, and has no hold check.
+# The two clocks are asynchronous. They meet only at the synchronizers of the MBIST run bit, done and
+# busy, and at the fail bits, which the TAP captures under the synchronized done. Each crossing is
+# bounded to one core period, so that a first stage has most of a cycle to settle, and has no hold check.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
