@@ -36,11 +36,10 @@ module sram_256x128 (
     .ce_in   (macro_ce)
   );
 
-  // Scan capture sees this register instead of the macro, which the scan flops cannot observe.
+  // Scan capture sees this register instead of the macro output. It loads
+  // in every cycle and needs no enable, since only test mode reads it.
   always_ff @(posedge clk) begin
-    if (test_mode) begin
-      bypass_q <= macro_wdata;
-    end
+    bypass_q <= macro_wdata;
   end
 
   assign rdata = test_mode ? bypass_q : macro_rdata;
