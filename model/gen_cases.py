@@ -153,8 +153,15 @@ class Case:
         self.section = 0
         self.model = OrchidModel()
         self.history = []
+        self.last_time = None
 
-    def put(self, event, gap=0, flags=0):
+    # Timestamps never go back, and only a gap that is meant to be long may pass 2^31 us.
+    def put(self, event, gap=0, flags=0, long_gap=False):
+        if om.bits(event, 127, 125) <= om.BOOK_TOP:
+            time = om.bits(event, 34, 3)
+            if self.last_time is not None:
+                assert long_gap or (time - self.last_time) % (1 << 32) < 1 << 31, (self.name, len(self.lines))
+            self.last_time = time
         result = self.model.process(event)
         index = len(self.lines)
         self.lines.append((PRESENT | (self.section << 12) | flags | gap, event))
@@ -170,6 +177,7 @@ class Case:
         self.section += 1
         self.model.reset()
         self.history = []
+        self.last_time = None
 
     def replay(self, model):
         """A variant model brought to the present state of this section."""
@@ -592,11 +600,11 @@ def config():
         if loaded:
             case.put_all([add(key, 0, 0x580 + number, 1000, 1000, time),
                           cancel(key, 0, 0x580 + number, 1000, time)], 2)
-        events = [configure(address, data), fill(key, 1, 10, time + 5000)]
+        time += 5000
+        events = [configure(address, data), fill(key, 1, 10, time)]
         case.expect_difference(f"address {address:#x}", events,
                                other_events=[configure(register, data), events[1]])
         case.put_all(events, 0, DRAIN)
-    time += 5000
     second = fresh(1)[0]
     case.put_all([fill(second, 1, 100, time), add(second, 0, 0x600, 1000, 1000, time)], 2)
     for kind in (5, 6, 7):
@@ -770,7 +778,7 @@ def ticks():
     time += 1000
     case.put(fill(gapped, 1, 1000, time), 0)
     time += (1 << 31) + (1 << 28) + 12345
-    case.put(fill(other, 1, 1, time), 0, DRAIN)
+    case.put(fill(other, 1, 1, time), 0, DRAIN, long_gap=True)
     probe = probe_fill_min(case, gapped, 1, time)
     case.expect_difference("older entries zeroed", probe, other_model=case.replay(variant(OlderIsZeroShard)))
     case.put_all(probe, 0, DRAIN)
@@ -842,6 +850,7 @@ def core_reset():
     case.put_all(events, 0)
 
     traffic.live = []
+    traffic.time = time
     traffic.book_tops()
     for _ in range(150):
         traffic.event(rng.choice([0, 0, 1]), config_rate=0, reserved_rate=0, big_steps=False)
@@ -857,7 +866,7 @@ def tap_reset():
     case.put_all([configure(HALF_LIFE_SHIFT, 11), configure(CANCEL_RATIO, 12), configure(FILL_MIN, 30)], 0)
     traffic.book_tops()
     for _ in range(520):
-        traffic.event(rng.choice([0, 1, 2, 4, 6, 9, 12]), config_rate=0.005, reserved_rate=0.005,
+        traffic.event(rng.choice([0, 3, 6, 9, 12, 16, 20]), config_rate=0.005, reserved_rate=0.005,
                       big_steps=False)
     return case
 

@@ -201,7 +201,7 @@ module orchid_tb;
     alert_taken = alert_valid && alert_ready;
     if (checking) begin
       if (rst_n && $isunknown({evt_ready, alert_valid})) begin
-        fail("evt_ready or alert_valid unknown");
+        fail($sformatf("evt_ready %b, alert_valid %b after reset", evt_ready, alert_valid));
       end
       if (!rst_n && (event_taken || alert_taken)) begin
         fail("handshake completed with rst_n low");
@@ -540,6 +540,10 @@ module orchid_tb;
         tap_instruction(InstructionBypass);
         tap_reset_by_tms();
         expect_idcode("after tms high for five edges");
+        tap_instruction(4'h7);
+        check_bypass();
+        tap_instruction(InstructionIdCode);
+        expect_idcode("after loading IDCODE");
         if (accepted >= event_count - 10) begin
           fail("traffic ended before the TAP resets");
         end
