@@ -121,6 +121,12 @@ class NoWrapShard(Shard):
             super().decay(index, time, registers)
 
 
+class WrappingShard(Shard):
+    @staticmethod
+    def saturate(volume):
+        return volume % (1 << 24)
+
+
 class OrTouchModel(OrchidModel):
     def process(self, event):
         if om.bits(event, 127, 125) == om.BOOK_TOP:
@@ -720,6 +726,18 @@ def hazards():
         case.expect_difference("cancel without its add", events, other_events=events[1:])
         case.expect_difference("second add kept apart", events, other_events=events[:6] + events[7:])
         case.put_all(events, spacing - 1)
+
+    # volumes driven into saturation back to back, the cancel volume reaching the fill volume there
+    key = keys.take(instrument=30, rng=rng)
+    time += 10
+    events = [fill(key, 1, 0xFFFFF, time) for _ in range(17)]
+    for number in range(17):
+        events.append(add(key, 0, 0xE0000 + number, 10000, 0xFFFFF, time))
+        events.append(cancel(key, 0, 0xE0000 + number, 0xFFFFF, time))
+    events.append(fill(key, 1, 5, time))
+    case.expect_difference("volumes wrapping", events, other_model=case.replay(variant(WrappingShard)))
+    results = case.put_all(events, 0, DRAIN)
+    assert [result[1] >> 32 & 0x1F for result in results if result] == [23]
     return case
 
 

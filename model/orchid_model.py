@@ -129,6 +129,10 @@ class Shard:
             self.sweep_index = (self.sweep_index + 1) % ENTRIES
 
     @staticmethod
+    def saturate(volume):
+        return min(volume, VOLUME_MAX)
+
+    @staticmethod
     def layered(volumes, side, registers):
         cancel = volumes[side]
         fill = volumes[2 + (1 - side)]
@@ -163,7 +167,7 @@ class Shard:
             delta = quantity
 
         before = self.layered(self.volumes[index], scored_side, registers)
-        self.volumes[index][volume] = min(self.volumes[index][volume] + delta, VOLUME_MAX)
+        self.volumes[index][volume] = self.saturate(self.volumes[index][volume] + delta)
         after = self.layered(self.volumes[index], scored_side, registers)
         if before or not after:
             return None

@@ -390,6 +390,64 @@ module orchid_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Scans that stop in Pause-IR or Pause-DR after split bits, then shift on.
+  task automatic tap_instruction_paused(input logic [3:0] code, input int split);
+    logic [3:0] captured;
+    logic       unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3 || bit_index == split - 1, code[bit_index], captured[bit_index]);
+      if (bit_index == split - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b in a paused scan", captured));
+    end
+  endtask
+
+  task automatic tap_data_paused(input int length, input int split, input logic [31:0] shifted_in,
+                                 output logic [31:0] shifted_out);
+    logic unused;
+    shifted_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1 || bit_index == split - 1, shifted_in[bit_index],
+               shifted_out[bit_index]);
+      if (bit_index == split - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture straight to Exit1 and Update, which writes back what was captured
+  task automatic tap_capture_update(input logic instruction);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic expect_idcode(input string when);
     logic [31:0] value;
     tap_data(32, 32'h0, value);
@@ -525,7 +583,8 @@ module orchid_tb;
   endtask
 
   task automatic run_tap_reset();
-    int next;
+    int          next;
+    logic [31:0] value;
     alert_mode = ReadyRandom;
     fork
       stream_section(0, next);
@@ -542,8 +601,13 @@ module orchid_tb;
         expect_idcode("after tms high for five edges");
         tap_instruction(4'h7);
         check_bypass();
-        tap_instruction(InstructionIdCode);
-        expect_idcode("after loading IDCODE");
+        tap_instruction_paused(InstructionIdCode, 2);
+        tap_data_paused(32, 13, 32'h0, value);
+        if (value !== IdCode) begin
+          fail($sformatf("IDCODE read %h in a paused scan", value));
+        end
+        tap_capture_update(1'b1);
+        check_bypass();
         if (accepted >= event_count - 10) begin
           fail("traffic ended before the TAP resets");
         end
@@ -563,6 +627,8 @@ module orchid_tb;
     // whole run, then a core reset with the run bit still set
     start_mbist();
     finish_mbist();
+    read_run(1'b1);
+    tap_capture_update(1'b0);
     read_run(1'b1);
     tap_instruction(InstructionStatus);
     repeat (100) idle_cycle();
