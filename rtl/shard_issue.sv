@@ -60,7 +60,7 @@ module shard_issue (
   logic [1:0]  kind;
   logic [31:0] time_stamp;
   logic        alertable;
-  logic        slot_free;
+  logic        port_free;
   logic        can_issue;
   logic        issue;
 
@@ -79,8 +79,8 @@ module shard_issue (
   // ISSUE CONDITIONS
   // The SRAM port is free unless the last cycle issued or a write-back
   // drains at the coming edge.
-  assign slot_free = !issue_valid_q && !state_write_next && !record_write_next;
-  assign can_issue = ready && slot_free && !index_held && (credits_q != 4'd0);
+  assign port_free = !issue_valid_q && !state_write_next && !record_write_next;
+  assign can_issue = ready && port_free && !index_held && (credits_q != 4'd0);
   assign issue = can_issue && (sweep_pending || head_operation);
 
   assign sweep_issue = sweep_pending && can_issue;
