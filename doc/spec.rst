@@ -96,8 +96,7 @@ Every add, cancel, fill and sweep first decays its entry to its own time ``t``, 
 With ``u`` the stored time and ``H = min(max(HALF_LIFE_SHIFT, 6), 27)``:
 
 - ``s = H - 6``. One table step is ``2^s`` us and a half-life is 64 steps.
-- If ``(t - u) mod 2^32`` is ``2^31`` or more, the event is taken as older than the entry and ``n_steps = 0``.
-- Otherwise ``n_steps = ((t >> s) - (u >> s)) mod 2^(32-s)``.
+- ``n_steps = ((t >> s) - (u >> s)) mod 2^(32-s)``.
 - ``n = n_steps >> 6`` (whole half-lives) and ``i = n_steps mod 64``.
 - For ``n >= 16`` every volume decays to 0. Otherwise each volume becomes ``(V * T[i]) >> (15 + n)``.
 
@@ -122,7 +121,7 @@ Adds and sweeps never raise an alert.
 Time ticks and sweeps
 ~~~~~~~~~~~~~~~~~~~~~
 
-A stored time is only meaningful while the entry is less than ``2^31`` us old, and the 32-bit timestamp wraps every 71.6 minutes.
+A stored time is only meaningful while the entry is less than ``2^32`` us old, and the 32-bit timestamp wraps every 71.6 minutes.
 Each shard therefore sweeps its entries in the background, so that none is left unvisited for ``2^30`` us.
 
 - The top keeps the step ``ts[31:21]`` of the last timestamped event (types 0 to 3) and a flag that one was seen, both cleared by reset.
@@ -134,7 +133,7 @@ Each shard therefore sweeps its entries in the background, so that none is left 
 A sweep is a null update: decay to ``T`` with ``delta`` 0, and store ``T``.
 It changes no order record and raises no alert.
 One entry is swept every ``2^21`` us of event time, so every entry is visited once every ``2^30`` us, and a gap of up to ``2^32`` us between events is made up by a burst of sweeps.
-HALF_LIFE_SHIFT is limited to 27 so that 16 half-lives (``2^31`` us) fit in the signed time difference.
+HALF_LIFE_SHIFT is limited to 27 so that 16 half-lives (``2^31`` us) fit in the 32-bit time difference, and an entry left through a long gap decays to zero.
 
 Pipeline
 --------

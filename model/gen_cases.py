@@ -104,10 +104,9 @@ class FirstTickSweepsShard(Shard):
         super().tick(time, registers)
 
 
-class OlderIsZeroShard(Shard):
+class OlderIsKeptShard(Shard):
     def decay(self, index, time, registers):
         if (time - self.times[index]) % (1 << 32) >= 1 << 31:
-            self.volumes[index] = [0, 0, 0, 0]
             self.times[index] = time
         else:
             super().decay(index, time, registers)
@@ -778,27 +777,27 @@ def ticks():
         case.put(add(key, 0, 0xE00 + number, 100, 1000, time), 0)
         case.put(cancel(key, 0, 0xE00 + number, 100 + 10 * number, time), 0)
 
-    # four jumps of 260 steps, together more than 2^31 us, with sweeps keeping old entries decayed
+    # eight jumps of 256 steps, 2^32 us in all, after which only the sweeps have seen the old entry age
     case.put(configure(HALF_LIFE_SHIFT, 20))
     old = keys.take(0)
     time += 1000
     case.put_all([fill(old, 1, 5000, time), add(old, 0, 0xF00, 100, 9000, time)], 0)
-    for _ in range(4):
-        time += 260 * STEP
+    for _ in range(8):
+        time += 256 * STEP
         case.put(fill(other, 1, 1, time), 0, DRAIN)
     probe = probe_fill_min(case, old, 1, time)
     case.expect_difference("sweeps left out", probe, other_model=case.replay(variant(NoSweepShard)))
     case.put_all(probe, 0, DRAIN)
 
-    # One gap of more than 2^31 us. The burst of sweeps takes each entry as newer than the
-    # event, so the old volumes are kept.
+    # One gap of more than 2^31 us. The burst of sweeps decays every entry by the whole gap,
+    # so the old volumes are gone.
     gapped = keys.take(1)
     time += 1000
     case.put(fill(gapped, 1, 1000, time), 0)
     time += (1 << 31) + (1 << 28) + 12345
     case.put(fill(other, 1, 1, time), 0, DRAIN, long_gap=True)
     probe = probe_fill_min(case, gapped, 1, time)
-    case.expect_difference("older entries zeroed", probe, other_model=case.replay(variant(OlderIsZeroShard)))
+    case.expect_difference("older entries kept", probe, other_model=case.replay(variant(OlderIsKeptShard)))
     case.put_all(probe, 0, DRAIN)
 
     # wrap of the 32-bit timestamp, reached in jumps of less than 2^30 us

@@ -86,10 +86,7 @@ def highest_bit(value):
 
 def decay_volumes(volumes, stored_time, time, half_life_shift):
     step_shift = min(max(half_life_shift, 6), 27) - 6
-    if (time - stored_time) % (1 << 32) >= 1 << 31:
-        steps = 0
-    else:
-        steps = ((time >> step_shift) - (stored_time >> step_shift)) % (1 << (32 - step_shift))
+    steps = ((time >> step_shift) - (stored_time >> step_shift)) % (1 << (32 - step_shift))
     halves = steps >> 6
     if halves >= 16:
         return [0, 0, 0, 0]

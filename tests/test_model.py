@@ -76,6 +76,14 @@ class TimestampWrap(unittest.TestCase):
     def test_single_long_gap(self):
         self.assertEqual(self.run_idle(4_000_000_000), 1)
 
+    def test_gap_beyond_half_range_is_swept_to_zero(self):
+        orchid = model.OrchidModel()
+        orchid.process(config(model.HALF_LIFE_SHIFT, 20))
+        start = 5_000_000
+        orchid.process(event(model.FILL, participant=9, instrument=11, quantity=500_000, time=start))
+        orchid.process(book_top(1, start + (1 << 31) + (1 << 28)))
+        self.assertEqual(fill_volume(orchid, 9, 11, 0), 0)
+
 
 if __name__ == "__main__":
     unittest.main()
