@@ -50,7 +50,6 @@ module shard_state #(
   logic [15:0]  fetch_participant_q;
   logic [8:0]   fetch_instrument_q;
   logic [95:0]  fetch_volumes_q;
-  logic [31:0]  fetch_stored_time_q;
   logic [31:0]  fetch_time_steps_q;
   logic [31:0]  fetch_stored_steps_q;
   logic         fetch_forward_three_q;
@@ -98,9 +97,6 @@ module shard_state #(
   logic [31:0]  stored_time;
   logic         forward_three;
   logic         forward_four;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]  age;                  // only the sign is needed
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]  step_difference;
   logic         beyond;
   logic [15:0]  table_factor;
@@ -159,7 +155,6 @@ module shard_state #(
     fetch_participant_q <= issue_participant;
     fetch_instrument_q <= issue_instrument;
     fetch_volumes_q <= entry[95:0];
-    fetch_stored_time_q <= stored_time;
     fetch_time_steps_q <= issue_time >> step_shift;
     fetch_stored_steps_q <= stored_time >> step_shift;
     fetch_forward_three_q <= forward_three;
@@ -168,7 +163,6 @@ module shard_state #(
 
   // ELAPSED TIME AND DECAY FACTOR
   // Step counts wrap at 2^(32 - step_shift), so bits from there up are ignored.
-  assign age = fetch_time_q - fetch_stored_time_q;
   assign step_difference = fetch_time_steps_q - fetch_stored_steps_q;
 
   always_comb begin
@@ -188,10 +182,7 @@ module shard_state #(
   always_comb begin
     factor = table_factor;
     half_lives = step_difference[9:6];
-    if (age[31]) begin
-      factor = 16'd32768;
-      half_lives = 4'd0;
-    end else if (beyond) begin
+    if (beyond) begin
       factor = 16'd0;
     end
   end
@@ -303,13 +294,27 @@ module shard_state #(
   // WEIGHTED ADD AND SATURATION
   // Adds, sweeps and unmatched cancels carry a zero delta, so the add needs no enable.
   assign target = {decayed_kind_q == FILL, decayed_side_q};
-  assign selected = decayed_volumes[target*24 +: 24];
+
+  always_comb begin
+    case (target)
+      2'd0: selected = decayed_volumes[23:0];
+      2'd1: selected = decayed_volumes[47:24];
+      2'd2: selected = decayed_volumes[71:48];
+      default: selected = decayed_volumes[95:72];
+    endcase
+  end
+
   assign raised = {1'b0, selected} + {5'd0, decayed_delta_q};
   assign saturated = raised[24] ? 24'hFFFFFF : raised[23:0];
 
   always_comb begin
     updated = decayed_volumes;
-    updated[target*24 +: 24] = saturated;
+    case (target)
+      2'd0: updated[23:0] = saturated;
+      2'd1: updated[47:24] = saturated;
+      2'd2: updated[71:48] = saturated;
+      default: updated[95:72] = saturated;
+    endcase
   end
 
   clock_gate u_gate_sum (
