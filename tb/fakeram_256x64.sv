@@ -10,6 +10,13 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  // Power up with every bit set, so that a word the reset clear misses shows in the results.
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      mem[word] = '1;
+    end
+  end
+
   // Read returns the old word on a write, as the kit's model does.
   always_ff @(posedge clk) begin
     if (ce_in) begin
