@@ -98,6 +98,16 @@ class NoSweepShard(Shard):
         self.last_step = time >> om.STEP_SHIFT
 
 
+class StuckSweepShard(Shard):
+    def tick(self, time, registers):
+        step = time >> om.STEP_SHIFT
+        if self.ticked:
+            for _ in range(min((step - self.last_step) % (1 << 11), om.ENTRIES)):
+                self.decay(0, time, registers)
+        self.ticked = True
+        self.last_step = step
+
+
 class FirstTickSweepsShard(Shard):
     def tick(self, time, registers):
         self.ticked = True
@@ -115,6 +125,17 @@ class OlderIsKeptShard(Shard):
 class NoWrapShard(Shard):
     def decay(self, index, time, registers):
         if time < self.times[index]:
+            self.times[index] = time
+        else:
+            super().decay(index, time, registers)
+
+
+class UnwrappedStepShard(Shard):
+    def decay(self, index, time, registers):
+        step_shift = min(max(registers[HALF_LIFE_SHIFT], 6), 27) - 6
+        steps = ((time >> step_shift) - (self.times[index] >> step_shift)) % (1 << 32)
+        if steps >> (32 - step_shift):
+            self.volumes[index] = [0, 0, 0, 0]
             self.times[index] = time
         else:
             super().decay(index, time, registers)
@@ -777,17 +798,24 @@ def ticks():
         case.put(add(key, 0, 0xE00 + number, 100, 1000, time), 0)
         case.put(cancel(key, 0, 0xE00 + number, 100 + 10 * number, time), 0)
 
-    # eight jumps of 256 steps, 2^32 us in all, after which only the sweeps have seen the old entry age
+    # Eight jumps of 256 steps, 2^32 us in all, after which only the sweeps have seen the old
+    # entries age. Entries far from index 0 in every shard show a sweep index that stops.
     case.put(configure(HALF_LIFE_SHIFT, 20))
     old = keys.take(0)
+    far = [keys.take(shard, index) for shard, index in ((0, 137), (1, 300), (2, 455), (3, 511), (3, 258))]
     time += 1000
     case.put_all([fill(old, 1, 5000, time), add(old, 0, 0xF00, 100, 9000, time)], 0)
+    case.put_all([fill(key, 1, 4000 + number, time) for number, key in enumerate(far)], 0)
     for _ in range(8):
         time += 256 * STEP
         case.put(fill(other, 1, 1, time), 0, DRAIN)
     probe = probe_fill_min(case, old, 1, time)
     case.expect_difference("sweeps left out", probe, other_model=case.replay(variant(NoSweepShard)))
     case.put_all(probe, 0, DRAIN)
+    for key in far:
+        probe = probe_fill_min(case, key, 1, time)
+        case.expect_difference("sweep index held at 0", probe, other_model=case.replay(variant(StuckSweepShard)))
+        case.put_all(probe, 0, DRAIN)
 
     # One gap of more than 2^31 us. The burst of sweeps decays every entry by the whole gap,
     # so the old volumes are gone.
@@ -814,6 +842,38 @@ def ticks():
     probe = probe_fill_min(case, wrapped, 1, time)
     case.expect_difference("decay across the wrap", probe, other_model=case.replay(variant(NoWrapShard)))
     case.put_all(probe, 0, DRAIN)
+
+    # The next wrap with every HALF_LIFE_SHIFT from 6 to 27, one key each, so the step count
+    # keeps 32 - s bits for every step shift s. Each key is written just before the wrap and
+    # probed just after it, and the one sweep of the wrap's tick misses all of them.
+    case.put_all([configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16)], 0)
+    target = 0xFFFFFF00
+    while (target - time) % (1 << 32) > (1 << 30) - STEP:
+        time += (1 << 30) - STEP
+        case.put(fill(other, 0, 1, time), 0, DRAIN)
+    time = target
+    case.put(fill(other, 0, 1, time), 0, DRAIN)
+    sweeps = [shard.sweep_index for shard in case.model.shards]
+    spread = []
+    for number, half_life in enumerate(range(6, 28)):
+        shard = number % 4
+        index = next(index % 512 for index in range(sweeps[shard] + 64 + 8 * number, sweeps[shard] + 512)
+                     if (shard, index % 512) not in keys.used)
+        spread.append((keys.take(shard, index), half_life))
+    case.put_all([fill(key, 1, 0xFFFFF, time) for key, _ in spread], 0)
+    time += 0x200
+    case.put(fill(other, 1, 1, time), 0, DRAIN)
+    assert [shard.sweep_index for shard in case.model.shards] == [(sweep + 1) % 512 for sweep in sweeps]
+    unwrapped = case.replay(variant(UnwrappedStepShard))
+    for key, half_life in spread:
+        case.put(configure(HALF_LIFE_SHIFT, half_life), 0, DRAIN)
+        unwrapped.process(configure(HALF_LIFE_SHIFT, half_life))
+        probe = probe_fill_min(case, key, 1, time)
+        if half_life > 6:
+            case.expect_difference(f"step count past 32 - s bits, HALF_LIFE_SHIFT {half_life}", probe,
+                                   other_model=copy.deepcopy(unwrapped))
+        case.put_all(probe, 0)
+        alerts_of(unwrapped, probe)
     case.put(configure(FILL_MIN, 1))
     return case
 
