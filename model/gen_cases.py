@@ -543,6 +543,24 @@ def random_run(name, seed, count, gaps, bursts=0):
                 traffic.advance(False)
                 assert case.put(fill(keys.take(rng=rng), rng.randrange(2), rng.randrange(1, 5000), traffic.time))
             case.put_all(registers)
+
+    # Adds at the top of the price range on instruments with no book-top update since reset,
+    # whose touch words sit near the end of each macro. A word that the reset clear missed still
+    # holds the power-up ones, which read as a valid touch at 0xFFFFFF and give full weight.
+    instruments = (0x0E6, 0x1FB, 0x0FF, 0x1E0)
+    untouched = Keys(0, instruments)
+    untouched.used = set(keys.used)
+    for number, instrument in enumerate(instruments):
+        key = untouched.take(instrument=instrument, rng=rng)
+        side = number % 2
+        reference = 0xFF3E0 + number
+        events = [fill(key, 1 - side, 300, traffic.time),
+                  add(key, side, reference, 0xFFFFFF, 5000, traffic.time),
+                  cancel(key, side, reference, 5000, traffic.time)]
+        other = case.replay(variant())
+        other.touch[instrument] = (0xFFFFFF, 0xFFFFFF, 1, 1)
+        case.expect_difference(f"touch of instrument {instrument:#x} left at ones", events, other_model=other)
+        case.put_all(events, 2)
     return case
 
 
@@ -888,6 +906,9 @@ def core_reset():
     case.put_all([configure(WEIGHT_SHIFT, 1), configure(HALF_LIFE_SHIFT, 10), configure(FILL_MIN, 5),
                   configure(CANCEL_RATIO, 9)], 0)
     traffic.book_tops()
+    remembered = (0x0F4, 0x1E9)
+    for instrument in remembered:
+        case.put(book_top(instrument, 40000, 40010, traffic.time))
     for number in range(300):
         flags = STALL if number == 260 else ACTION if number == 299 else 0
         traffic.event(0, flags, config_rate=0, reserved_rate=0, big_steps=False)
@@ -931,6 +952,21 @@ def core_reset():
     traffic.book_tops()
     for _ in range(150):
         traffic.event(rng.choice([0, 0, 1]), config_rate=0, reserved_rate=0, big_steps=False)
+
+    # touch words near the end of each macro, written before the reset and not since
+    remembered_keys = Keys(0, remembered)
+    remembered_keys.used = set(keys.used)
+    for number, instrument in enumerate(remembered):
+        key = remembered_keys.take(instrument=instrument, rng=rng)
+        side = number % 2
+        events = [fill(key, 1 - side, 300, traffic.time),
+                  add(key, side, 0x3F0 + number, 40000 if side == 0 else 40010, 5000, traffic.time),
+                  cancel(key, side, 0x3F0 + number, 5000, traffic.time)]
+        other = copy.deepcopy(case.model)
+        other.touch[instrument] = (40000, 40010, 1, 1)
+        case.expect_difference(f"touch of instrument {instrument:#x} kept across reset", events,
+                               other_model=other)
+        case.put_all(events, 1)
     return case
 
 
