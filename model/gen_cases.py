@@ -385,6 +385,30 @@ def pool(keys, rng, per_shard, aliases):
     return chosen + [keys.alias(chosen[number]) for number in range(aliases)]
 
 
+def hash_product(key, seed):
+    participant, instrument = key
+    return ((((participant & 0xFFFF) << 9) | instrument) ^ seed) * om.HASH_MULTIPLIER & 0xFFFFFFFF
+
+
+def carry_pairs(keys, instruments, pattern, offset, count):
+    """Keys with product bits 20:14 equal to pattern, each with a key on the entry offset away."""
+    pairs = []
+    for participant in range(1 << 16):
+        for instrument in instruments:
+            key = (participant, instrument)
+            product = hash_product(key, keys.seed)
+            location = product >> 21
+            neighbour = (location + offset) % (1 << 11)
+            entries = [(location >> 9, location & 0x1FF), (neighbour >> 9, neighbour & 0x1FF)]
+            if (product >> 14) & 0x7F != pattern or any(entry in keys.used for entry in entries):
+                continue
+            keys.used.update(entries)
+            pairs.append((key, keys.by_entry[entries[1]][0]))
+            if len(pairs) == count:
+                return pairs
+    raise AssertionError("too few keys on a carry into the key index")
+
+
 def probe_fill_min(case, key, side, time):
     """Raise an alert exactly when the fill volume of side on key is what the model holds."""
     shard, index = case.model.locate(*key)
@@ -776,6 +800,17 @@ def hazards():
     case.expect_difference("volumes wrapping", events, other_model=case.replay(variant(WrappingShard)))
     results = case.put_all(events, 0, DRAIN)
     assert [result[1] >> 32 & 0x1F for result in results if result] == [23]
+
+    # Keys whose hash product has bits 20:14 all ones or all zeros, each after a key on the
+    # entry that a carry gained or lost below the key index would move it to. Both fills raise
+    # an alert only while the two entries stay apart.
+    case.put(configure(CANCEL_RATIO, 0), 2, DRAIN)
+    time += 10
+    for pattern, offset in ((0x7F, 1), (0x00, -1)):
+        for number, (key, near) in enumerate(carry_pairs(keys, (30, 31, 32), pattern, offset, 8)):
+            assert case.put(fill(near, 1, 100 + number, time), 1)
+            assert case.put(fill(key, 1, 200 + number, time), 1)
+    case.put(configure(CANCEL_RATIO, 16))
     return case
 
 
