@@ -180,6 +180,7 @@ class Case:
         self.model = OrchidModel()
         self.history = []
         self.last_time = None
+        self.checked = True
 
     # Timestamps never go back, and only a gap that is meant to be long may pass 2^31 us.
     def put(self, event, gap=0, flags=0, long_gap=False):
@@ -192,7 +193,7 @@ class Case:
         index = len(self.lines)
         self.lines.append((PRESENT | (self.section << 12) | flags | gap, event))
         self.history.append(event)
-        if result:
+        if result and self.checked:
             self.expected.append((self.section, result[0], index, result[1]))
         return result
 
@@ -204,6 +205,7 @@ class Case:
         self.model.reset()
         self.history = []
         self.last_time = None
+        self.checked = True
 
     def replay(self, model):
         """A variant model brought to the present state of this section."""
@@ -1054,6 +1056,28 @@ def mbist():
         for _ in range(40):
             traffic.event(rng.choice([0, 0, 1, 3]), config_rate=0, reserved_rate=0, big_steps=False)
         assert len(case.section_alerts()) > 8
+
+    # The engines start while commands wait behind a burst of 512 sweeps in every shard. No
+    # command may issue while they run, and what the queued commands do after the run is not
+    # defined, so the section expects no alert. Each fill would raise one on any memory contents,
+    # since a stored time of zero or all ones is more than 16 half-lives old.
+    case.next_section()
+    case.checked = False
+    time = 0x40000000
+    case.put_all([configure(HALF_LIFE_SHIFT, 6), configure(CANCEL_RATIO, 0), configure(FILL_MIN, 1),
+                  book_top(70, 1000, 1010, time)], 0)
+    time += 512 * STEP
+    case.put(book_top(70, 1000, 1010, time), 0, ACTION)
+    for number in range(96):
+        assert case.put(fill(keys.take(number % 4), number % 2, 100 + number, time), 0)
+
+    # The run bit rises in the cycle that releases the core reset, which must start nothing.
+    # Every alert then comes within the latency limit, because no engine holds the shards.
+    case.next_section()
+    time = 0x900000
+    case.put_all([book_top(70, 1000, 1010, time), configure(CANCEL_RATIO, 0)], 0)
+    for number in range(4):
+        assert case.put(fill(keys.take(number), 1, 50, time), 4, DRAIN)
     return case
 
 

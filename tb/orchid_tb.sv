@@ -7,6 +7,8 @@ module orchid_tb;
   localparam int ReadyLimit = 1000;     // cycles from reset release to evt_ready
   localparam int ProgressLimit = 6000;  // cycles without an alert while one is due
   localparam int LatencyLimit = 18;
+  localparam int MarchCycles = 2560;    // ten accesses to each of 256 words, one per cycle
+  localparam int QuietDelay = 32;       // cycles after the run bit for issued operations to finish
   localparam logic [31:0] IdCode = 32'h1D5C0001;
 
   // TAP INSTRUCTIONS
@@ -62,9 +64,9 @@ module orchid_tb;
 
   // CASE FILES
   // An event line is {control[15:0], event[127:0]}. Control holds present (15), section (14:12),
-  // first measured event (11), reset point (10), drain first (9), hold alert_ready low (8) and
-  // idle cycles before the event (7:0). An alert line is {present, section[2:0], shard[3:0],
-  // event index[15:0], alert[63:0]}.
+  // first measured event (11), reset or MBIST start point (10), drain first (9), hold
+  // alert_ready low (8) and idle cycles before the event (7:0). An alert line is {present,
+  // section[2:0], shard[3:0], event index[15:0], alert[63:0]}.
   logic [143:0] event_file [EventDepth];
   logic [87:0]  alert_file [AlertDepth];
   int           event_count;
@@ -95,6 +97,12 @@ module orchid_tb;
   int           stall_left;
   logic [31:0]  noise;
   longint       release_edge;
+  logic         alerts_unchecked;
+  logic         bist_started;
+  longint       bist_start_edge;
+  longint       capture_edge;
+  longint       quiet_from;
+  longint       quiet_until;
 
   function automatic logic [15:0] control_of(input int index);
     return event_file[index][143:128];
@@ -145,6 +153,9 @@ module orchid_tb;
   function automatic void start_section(input int number);
     int shard;
     section = number;
+    alerts_unchecked = 1'b0;
+    bist_started = 1'b0;
+    quiet_until = 0;
     for (int index = 0; index < 4; index++) begin
       head[index] = 0;
       tail[index] = 0;
@@ -213,7 +224,10 @@ module orchid_tb;
         accept_edge[offered] = edges;
         accepted = accepted + 1;
       end
-      if (alert_taken && rst_n) begin
+      if (alert_valid && edges >= quiet_from && edges < quiet_until) begin
+        fail("alert_valid high while the MBIST engines run");
+      end
+      if (alert_taken && rst_n && !alerts_unchecked) begin
         check_alert(alert_data);
       end
     end
@@ -383,6 +397,7 @@ module orchid_tb;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    capture_edge = edges;
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       tap_step(bit_index == length - 1, shifted_in[bit_index], shifted_out[bit_index]);
     end
@@ -506,6 +521,10 @@ module orchid_tb;
     for (int poll = 0; poll < 400; poll++) begin
       read_status(status);
       if (status[bit_index]) begin
+        if (bit_index == 0 && capture_edge - bist_start_edge < MarchCycles) begin
+          fail($sformatf("MBIST done %0d cycles after the run bit, under the %0d of March C-",
+                         capture_edge - bist_start_edge, MarchCycles));
+        end
         return;
       end
       if (bit_index == 1 && status[0]) begin
@@ -522,10 +541,60 @@ module orchid_tb;
     end
     write_run(1'b0);
     write_run(1'b1);
+    bist_start_edge = edges;
     repeat (12) @(negedge clk);
     expect_ready_low = 1'b1;
     tap_instruction(InstructionStatus);
     poll_status(1, status);
+  endtask
+
+  // Events go back to back until the run starts, since evt_ready then stays low.
+  task automatic feed_until_bist(input int first);
+    int next;
+    next = first;
+    while (!bist_started && next < event_count && section_of(next) == section) begin
+      offered = next;
+      evt_data = event_file[next][127:0];
+      evt_valid = 1'b1;
+      @(negedge clk);
+      if (event_taken) begin
+        next = next + 1;
+      end
+    end
+    evt_valid = 1'b0;
+  endtask
+
+  // MBIST_CTRL must already be the instruction. Alerts after the start are not checked,
+  // because the queued commands then run on the test patterns.
+  task automatic start_mbist_queued();
+    logic [31:0] value;
+    repeat (16) @(negedge clk);
+    tap_data(1, 32'h1, value);
+    bist_start_edge = edges;
+    bist_started = 1'b1;
+    alerts_unchecked = 1'b1;
+    quiet_from = edges + QuietDelay;
+    quiet_until = edges + MarchCycles;
+    repeat (12) @(negedge clk);
+    expect_ready_low = 1'b1;
+  endtask
+
+  // Shifts a run bit of 1 into MBIST_CTRL and releases rst_n just after the tck edge that
+  // updates it, so both reach the clk domain in the same cycle. A release before that edge
+  // would let the run bit rise after the reset and start the engines.
+  task automatic tap_run_at_release();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+    #(period_ns * 0.05);
+    rst_n = 1'b1;
+    release_edge = edges;
   endtask
 
   task automatic finish_mbist();
@@ -666,6 +735,39 @@ module orchid_tb;
     core_reset(3);
     stream_section(next, next);
     finish_section();
+
+    // start with commands queued in every shard
+    write_run(1'b0);
+    core_reset(4);
+    while (!flag_of(next, 10)) begin
+      send(next);
+      next = next + 1;
+    end
+    fork
+      feed_until_bist(next);
+      start_mbist_queued();
+    join
+    tap_instruction(InstructionStatus);
+    finish_mbist();
+
+    // run bit rising as the core reset ends
+    write_run(1'b0);
+    assert_core_reset();
+    expect_ready_low = 1'b0;
+    start_section(5);
+    tap_instruction(InstructionControl);
+    tap_run_at_release();
+    wait_ready();
+    while (section_of(next) != 5) begin
+      next = next + 1;
+    end
+    max_latency = 0;
+    stream_section(next, next);
+    finish_section();
+    if (max_latency > LatencyLimit) begin
+      fail($sformatf("alert latency %0d after a reset that ended as the run bit rose", max_latency));
+    end
+    read_run(1'b1);
   endtask
 
   // MAIN
@@ -700,6 +802,12 @@ module orchid_tb;
     stall_left = 0;
     noise = 32'h2545F491;
     release_edge = 0;
+    alerts_unchecked = 1'b0;
+    bist_started = 1'b0;
+    bist_start_edge = 0;
+    capture_edge = 0;
+    quiet_from = 0;
+    quiet_until = 0;
     for (int index = 0; index < EventDepth; index++) begin
       event_file[index] = '0;
       accept_edge[index] = 0;
