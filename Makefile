@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LEVEL ?= orchid_shard
+LEVELS := orchid_shard orchid_top
+THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
+# RTL's own value, which the top also uses.
+DECAY_MULS ?=
+PARAMETERS := $(if $(DECAY_MULS),DECAY_MULS=$(DECAY_MULS))
+
+# Timing is reported in each mode of the SDC. The flow itself reads it with no
+# mode, which leaves the scan enable and test mode free.
+MODES := func shift mbist flow
+SDC_orchid_shard ?= constraints/orchid_shard.sdc
+SDC_orchid_top ?= constraints/orchid_top.sdc
+
+# The top takes the shard's abstract and timing views, written from its latest stage.
+SHARD_VIEW_STAGE := 5_place
+SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef \
+  $(foreach corner,SS TT FF,build/orchid_shard/views/orchid_shard_$(corner).lib)
+orchid_top_views := $(SHARD_VIEWS)
+
+# SYNTHESIS
+# ABC maps for the core clock period in ps. The top reads the shard as a block.
+CLOCK_PERIOD_PS := 1176
+BLACKBOXES_orchid_shard :=
+BLACKBOXES_orchid_top := orchid_shard
+
+# ABC can hang under a long TMPDIR.
+export TMPDIR := /tmp
+export FLOW_HOME
+
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
+
+# Run a step with its log in the build folder and show the end of it on failure.
+run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+
+.PHONY: all synth floorplan pdn scan place shard-views image check-floorplan ci-flow FORCE
+
+all: place
+
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+scan: build/$(LEVEL)/4_scan.odb
+place: build/$(LEVEL)/5_place_timing.txt
+image: build/$(LEVEL)/5_place.png
+shard-views: $(SHARD_VIEWS)
+
+# CHECKS
+check-floorplan: build/$(LEVEL)/5_place.odb
+	$(call run,build/$(LEVEL)/5_check_floorplan.log,$($(LEVEL)_env) $(OPENROAD_PYTHON) \
+	  flow/check_floorplan.py $<)
+	@cat build/$(LEVEL)/5_check_floorplan.log
+
+# The CI slice takes the shard through global placement and scan stitching,
+# then holds it to its constraints, macros, supplies and floorplan targets.
+ci-flow: build/orchid_shard/5_2_stitch.odb
+	$(call run,build/orchid_shard/ci_constraints.log,$(orchid_shard_env) $(OPENROAD) flow/ci_check.tcl)
+	$(call run,build/orchid_shard/ci_floorplan.log,$(orchid_shard_env) $(OPENROAD_PYTHON) \
+	  flow/check_floorplan.py $<)
+	@cat build/orchid_shard/ci_constraints.log build/orchid_shard/ci_floorplan.log | grep -E "^(pass|fail|checked)"
+
+# SHARD VIEWS
+build/orchid_shard/views.stamp: build/orchid_shard/$(SHARD_VIEW_STAGE).odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_shard_common) flow/views.tcl
+
+build/orchid_shard/views/orchid_shard_%.lib: build/orchid_shard/views.stamp
+	@mkdir -p $(@D)
+	$(call run,build/orchid_shard/views_$*.log,$(orchid_shard_env) CORNER=$* \
+	  VIEW_STAGE=$(SHARD_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+
+build/orchid_shard/views/orchid_shard.lef: build/orchid_shard/views/orchid_shard_SS.lib
+
+# LEVEL STAGES
+define level_rules
+$(1)_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) SDC=$$(SDC_$(1))
+$(1)_common = flow/platform.tcl flow/$(1).tcl flow/load.tcl $$(SDC_$(1))
+
+$(1)_synth_env = LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(RTL_FILES)" PARAMETERS="$$(PARAMETERS)" \
+  BLACKBOXES="$$(BLACKBOXES_$(1))" CLOCK_PERIOD_PS=$$(CLOCK_PERIOD_PS)
+
+build/$(1)/1_synth.stamp: FORCE
+	@flow/stamp.sh $$@ $$(RTL_FILES) flow/synth.tcl flow/abc.script flow/clock_gate_map.v \
+	  flow/platform.tcl -- $$($(1)_synth_env)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	$$(call run,build/$(1)/1_synth.log,$$($(1)_synth_env) yosys -c flow/synth.tcl)
+	@grep -E "Chip area|cells$$$$" build/$(1)/1_synth_stat.txt | tail -n 2
+
+build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $$($(1)_views) FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_views) $$($(1)_common) flow/floorplan.tcl flow/floorplan_$(1).py flow/stage.py flow/pins.py flow/taps.tcl
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	$$(call run,build/$(1)/2_1_floorplan.log,$$($(1)_env) $$(OPENROAD) flow/floorplan.tcl)
+	$$(call run,build/$(1)/2_2_floorplan.log,$$($(1)_env) $$(OPENROAD_PYTHON) flow/floorplan_$(1).py)
+	$$(call run,build/$(1)/2_3_floorplan.log,$$($(1)_env) $$(OPENROAD) flow/taps.tcl)
+
+build/$(1)/3_pdn.stamp: build/$(1)/2_floorplan.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/pdn.tcl flow/grid_$(1).tcl
+
+build/$(1)/3_pdn.odb: build/$(1)/3_pdn.stamp
+	$$(call run,build/$(1)/3_pdn.log,$$($(1)_env) $$(OPENROAD) flow/pdn.tcl)
+
+build/$(1)/4_scan.stamp: build/$(1)/3_pdn.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/scan_swap.py
+
+build/$(1)/4_scan.odb: build/$(1)/4_scan.stamp
+	$$(call run,build/$(1)/4_scan.log,$$($(1)_env) $$(OPENROAD_PYTHON) flow/scan_swap.py)
+
+build/$(1)/5_1_global.stamp: build/$(1)/4_scan.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/global_place.tcl
+
+build/$(1)/5_1_global.odb: build/$(1)/5_1_global.stamp
+	$$(call run,build/$(1)/5_1_global.log,$$($(1)_env) $$(OPENROAD) flow/global_place.tcl)
+
+build/$(1)/5_2_stitch.stamp: build/$(1)/5_1_global.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/scan_stitch.py
+
+build/$(1)/5_2_stitch.odb: build/$(1)/5_2_stitch.stamp
+	$$(call run,build/$(1)/5_2_stitch.log,$$($(1)_env) $$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+build/$(1)/5_place.stamp: build/$(1)/5_2_stitch.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/place.tcl
+
+build/$(1)/5_place.odb: build/$(1)/5_place.stamp
+	$$(call run,build/$(1)/5_3_place.log,$$($(1)_env) $$(OPENROAD) flow/place.tcl)
+
+build/$(1)/5_place_report.stamp: build/$(1)/5_place.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/report.tcl
+
+build/$(1)/5_place_timing.txt: build/$(1)/5_place_report.stamp
+	$$(foreach mode,$$(MODES),$$(call run,build/$(1)/5_report_$$(mode).log,$$($(1)_env) \
+	  SIGNOFF_MODE=$$(mode) REPORT_STAGE=5_place $$(OPENROAD) flow/report.tcl);)
+	@for mode in $$(MODES); do \
+	  echo "$$$$mode: $$$$(head -n 2 build/$(1)/5_place_timing_$$$$mode.txt | tr '\n' ' ')"; \
+	done | tee $$@
+
+build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py
+	$$(call run,build/$(1)/5_image.log,$$($(1)_env) IMAGE_DB=$$< IMAGE_DEF=build/$(1)/5_place.def \
+	  $$(OPENROAD) flow/image.tcl)
+	$$(call run,build/$(1)/5_image_klayout.log,klayout -zz -r flow/image.py \
+	  -rd definition=build/$(1)/5_place.def -rd picture=$$@ -rd width=1000 -rd height=720 \
+	  -rd layer_properties=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+FORCE:

@@ -1,0 +1,264 @@
+import re
+import sys
+
+from stage import Stage, plain_name
+
+# TARGETS
+# From the specification: utilization, layers, pin sides, orientations and scan.
+TARGETS = {
+    "orchid_shard": {
+        "utilization": (0.50, 0.54),
+        "min_halo": 2.0,
+        "signal_layers": ("M2", "M6"),
+        "pin_layers": {"M6"},
+        "supply_layers": {"M1", "M2", "M5", "M6"},
+        "chains": 4,
+        "chain_limit": 1500,
+        # pin edge of each macro column, from the west
+        "macro_facing": {"order_outer": "E", "order_inner": "W", "state_outer": "E", "state_inner": "W"},
+    },
+    "orchid_top": {
+        "utilization": None,
+        "min_halo": 2.0,
+        "signal_layers": ("M2", "M7"),
+        "pin_layers": {"M4", "M5", "M6"},
+        "supply_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
+        "chains": 4,
+        "chain_limit": 1500,
+        "max_channel": 10.0,
+        "shard_orientation": {"NW": "R0", "SW": "MX", "NE": "MY", "SE": "R180"},
+    },
+}
+
+stage = Stage("5_place", sys.argv[1] if len(sys.argv) > 1 else None)
+block = stage.block
+target = TARGETS[stage.level]
+um = stage.dbu
+core = block.getCoreArea()
+die = block.getDieArea()
+failures = []
+checks = 0
+
+
+def verdict(name, problems):
+    global checks
+    checks += 1
+    if problems:
+        failures.append(name)
+        print(f"fail: {name}")
+        for problem in problems[:20]:
+            print(f"  {problem}")
+    else:
+        print(f"pass: {name}")
+
+
+def x_center(box):
+    return (box.xMin() + box.xMax()) / 2
+
+
+def y_center(box):
+    return (box.yMin() + box.yMax()) / 2
+
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+         and inst.getMaster().getType() in ("CORE", "CORE_WELLTAP", "CORE_TIEHIGH", "CORE_TIELOW",
+                                            "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "CORE_ANTENNACELL")]
+
+# UTILIZATION
+if target["utilization"]:
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros + cells)
+    utilization = used / (core.dx() * core.dy())
+    low, high = target["utilization"]
+    verdict(f"utilization {100 * utilization:.1f}% within {100 * low:.0f} to {100 * high:.0f}%",
+            [] if low <= utilization <= high else [f"cells and macros fill {100 * utilization:.1f}% of the core"])
+
+# KEEP-OUTS
+halo = stage.number("macro_halo")
+problems = [] if halo >= target["min_halo"] else [f"flow halo {halo} um below {target['min_halo']} um"]
+keep_out = stage.dbu_of(halo)
+for macro in macros:
+    box = macro.getBBox()
+    for inst in cells:
+        if inst.getPlacementStatus() == "NONE" or inst.getMaster().getType() == "ENDCAP":
+            continue
+        other = inst.getBBox()
+        if (other.xMin() < box.xMax() + keep_out and box.xMin() - keep_out < other.xMax()
+                and other.yMin() < box.yMax() + keep_out and box.yMin() - keep_out < other.yMax()):
+            problems.append(f"{plain_name(inst)} inside the halo of {plain_name(macro)}")
+verdict(f"no cell within {halo} um of a macro", problems)
+
+
+# MACROS
+def pin_edge(macro):
+    """The edge that holds the signal pins of a macro as placed."""
+    box = macro.getBBox()
+    x = [x_center(iterm.getBBox()) for iterm in macro.getITerms()
+         if iterm.getMTerm().getSigType() == "SIGNAL"]
+    return "W" if sum(x) / len(x) < x_center(box) else "E"
+
+
+if stage.level == "orchid_shard":
+    problems = []
+    west_to_east = []
+    for column in stage.items("$macro_columns"):
+        orientation, _, *parts = stage.items(f"$macro_column({column})")
+        stack_top = core.yMax()
+        for part in parts:
+            macro = next((m for m in macros if part in plain_name(m)), None)
+            if macro is None:
+                problems.append(f"{column}: no macro {part}")
+                continue
+            west_to_east.append((macro.getBBox().xMin(), column))
+            if macro.getOrient() != orientation:
+                problems.append(f"{plain_name(macro)} is {macro.getOrient()}, the flow sets {orientation}")
+            facing = pin_edge(macro)
+            if facing != target["macro_facing"][column]:
+                problems.append(f"{plain_name(macro)} has its pins {facing}, the plan faces them {target['macro_facing'][column]}")
+            # each stack hangs from the north edge without gaps
+            if stack_top - macro.getBBox().yMax() > stage.dbu_of(0.1):
+                problems.append(f"{plain_name(macro)} is not against the north edge or the macro above")
+            stack_top = macro.getBBox().yMin()
+    order = [column for _, column in sorted(west_to_east)]
+    expected = sorted(order, key=list(target["macro_facing"]).index)
+    if order != expected:
+        problems.append(f"columns from the west are {' '.join(dict.fromkeys(order))}")
+    verdict(f"{len(macros)} macros in their columns, orientations and pin edges", problems)
+else:
+    problems = []
+    shards = [m for m in macros if m.getMaster().getName() == "orchid_shard"]
+    middle_x, middle_y = x_center(die), y_center(die)
+    boxes = {}
+    for shard in shards:
+        box = shard.getBBox()
+        corner = ("N" if y_center(box) > middle_y else "S") + ("W" if x_center(box) < middle_x else "E")
+        boxes[corner] = box
+        if shard.getOrient() != target["shard_orientation"][corner]:
+            problems.append(f"{plain_name(shard)} at {corner} is {shard.getOrient()}")
+    if len(boxes) != 4:
+        problems.append(f"shards found at {' '.join(sorted(boxes))}")
+    else:
+        for side in ("W", "E"):
+            channel = boxes["N" + side].yMin() - boxes["S" + side].yMax()
+            if not 0 < channel <= stage.dbu_of(target["max_channel"]):
+                problems.append(f"{side} channel is {channel / um:.2f} um")
+    verdict("shards mirrored into their corners, channels at most "
+            f"{target['max_channel']} um", problems)
+
+# PINS
+problems = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    pins = bterm.getBPins()
+    if not pins:
+        problems.append(f"{bterm.getName()} is not placed")
+        continue
+    box = pins[0].getBBox()
+    layer = pins[0].getBoxes()[0].getTechLayer().getName()
+    if layer not in target["pin_layers"]:
+        problems.append(f"{bterm.getName()} on {layer}")
+    edge = ("W" if box.xMin() <= die.xMin() else "E" if box.xMax() >= die.xMax()
+            else "S" if box.yMin() <= die.yMin() else "N" if box.yMax() >= die.yMax() else "inside")
+    if stage.level == "orchid_shard":
+        wanted = stage.setting("column_side")
+        half = "S" if stage.setting("channel_side") == "S" else "N"
+        in_half = y_center(box) < y_center(die) if half == "S" else y_center(box) > y_center(die)
+        if edge != wanted or not in_half:
+            problems.append(f"{bterm.getName()} on edge {edge}, not in the {half} half of edge {wanted}")
+    else:
+        name = bterm.getName()
+        wanted = "W" if name.startswith("evt_") else "E" if name.startswith("alert_") else "S"
+        if edge != wanted:
+            problems.append(f"{name} on edge {edge}, not {wanted}")
+        elif wanted in ("W", "E"):
+            # centred on the channel between the shards of that side
+            channel_middle = (boxes["N" + wanted].yMin() + boxes["S" + wanted].yMax()) / 2
+            low, high = (stage.dbu_of(float(v)) for v in stage.items(f"$pin_span({wanted})"))
+            if abs((low + high) / 2 - channel_middle) > stage.dbu_of(1.0):
+                problems.append(f"the {wanted} pin span is not centred on the channel")
+            if not low <= y_center(box) <= high:
+                problems.append(f"{name} outside its span")
+verdict("every port on its edge and layer", problems)
+
+
+# SCAN CHAINS
+def is_buffer(inst):
+    return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
+
+
+def next_scan_inputs(net):
+    """Scan inputs and output ports that a net reaches through buffers and inverters."""
+    found, nets, seen = [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_out["):
+                found.append(bterm)
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                found.append(inst)
+            elif is_buffer(inst):
+                nets.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+    return found
+
+
+problems = []
+scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+on_chains = set()
+chain_ports = [int(index) for index in stage.items("$scan_chain_ports")]
+if len(chain_ports) != target["chains"]:
+    problems.append(f"the flow stitches {len(chain_ports)} chains, the plan has {target['chains']}")
+limit = min(int(stage.setting("scan_chain_limit")), target["chain_limit"])
+for index in chain_ports:
+    start = block.findBTerm(f"scan_in[{index}]")
+    net = start.getNet() if start else None
+    length = 0
+    while True:
+        reached = next_scan_inputs(net)
+        if len(reached) != 1:
+            problems.append(f"chain {index} splits or ends after {length} flops ({len(reached)} loads)")
+            break
+        step = reached[0]
+        if hasattr(step, "getIoType"):
+            if step.getName() != f"scan_out[{index}]":
+                problems.append(f"chain {index} ends at {step.getName()}")
+            break
+        if step.getName() in on_chains:
+            problems.append(f"chain {index} loops at {plain_name(step)}")
+            break
+        on_chains.add(step.getName())
+        length += 1
+        net = step.findITerm("QN").getNet()
+    if length > limit:
+        problems.append(f"chain {index} holds {length} flops, above {limit}")
+    print(f"  chain {index}: {length} flops")
+left_off = scan_flops - on_chains
+if left_off:
+    problems.append(f"{len(left_off)} scan flops on no chain")
+verdict(f"{len(chain_ports)} chains of at most {limit} flops hold every scan flop", problems)
+
+# ROUTING LAYERS
+problems = []
+low, high = stage.items("$signal_layers")
+if (low, high) != target["signal_layers"]:
+    problems.append(f"the flow routes {low} to {high}, the plan {' to '.join(target['signal_layers'])}")
+for net in block.getNets():
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getWireShapeType() not in ("STRIPE", "FOLLOWPIN", "RING"):
+                continue
+            layer = box.getTechLayer().getName()
+            if layer not in target["supply_layers"] and f"{net.getName()} {layer}" not in problems:
+                problems.append(f"{net.getName()} {layer}")
+verdict(f"signals on {' to '.join(target['signal_layers'])}, supplies on "
+        f"{' '.join(sorted(target['supply_layers']))}", problems)
+
+print(f"checked: {checks - len(failures)} passed, {len(failures)} failed")
+sys.exit(1 if failures else 0)

@@ -1,0 +1,75 @@
+set top orchid_top
+set level_lefs {build/orchid_shard/views/orchid_shard.lef}
+set level_libs {
+  SS build/orchid_shard/views/orchid_shard_SS.lib
+  TT build/orchid_shard/views/orchid_shard_TT.lib
+  FF build/orchid_shard/views/orchid_shard_FF.lib
+}
+
+# FLOORPLAN
+# The outline follows from the shard's: two shards on each side of the column,
+# an 8 um channel inside each pair, 4 um gaps to the column and a 14 um band of
+# rows along the south edge for test access.
+set shard_settings [interp create]
+$shard_settings eval {source flow/orchid_shard.tcl}
+lassign [$shard_settings eval {set die_area}] - - shard_width shard_height
+interp delete $shard_settings
+
+set column_width 64.0
+set column_gap 4.0
+set channel_width 8.0
+set south_band 14.0
+set side_margin 7.0
+set north_margin 4.0
+set die_width [expr {2 * $side_margin + 2 * $shard_width + 2 * $column_gap + $column_width}]
+set die_height [expr {$south_band + 2 * $shard_height + $channel_width + $north_margin}]
+set die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
+set core_area [list 1.08 1.08 [format %.3f [expr {$die_width - 1.08}]] \
+  [format %.3f [expr {$die_height - 1.08}]]]
+
+# Shard copies by corner. The master is the north-west copy and the others are
+# mirrored, so that every port cluster faces the column next to its channel.
+set shard_corners {u_shard0 NW R0 u_shard1 SW MX u_shard2 NE MY u_shard3 SE R180}
+
+# The touch SRAMs stand one over the other at the middle of the column, pins
+# west towards parse.
+set touch_macros {u_touch_ram0. u_touch_ram1.}
+set touch_orientation R0
+set macro_halo 2.0
+
+# Ingress enters west and alerts leave east, centred on their channels, and
+# test access, clocks and resets come in from the south, under the column.
+set pin_layers(W) {M4 M6}
+set pin_layers(E) {M4 M6}
+set pin_layers(S) {M5}
+set pin_order(W) {evt_ready evt_valid evt_data}
+set pin_order(E) {alert_ready alert_valid alert_data}
+set pin_order(S) {scan_out scan_in tdo tdi tms trst_n tck clk rst_n scan_en test_mode}
+set channel_middle [expr {$south_band + $shard_height + $channel_width / 2}]
+set pin_span(W) [list [expr {$channel_middle - 8.0}] [expr {$channel_middle + 8.0}]]
+set pin_span(E) [list [expr {$channel_middle - 5.0}] [expr {$channel_middle + 5.0}]]
+set pin_span(S) [list [expr {$side_margin + $shard_width}] \
+  [expr {$die_width - $side_margin - $shard_width}]]
+
+# POWER GRID
+# VDD bumps stand at the origin plus multiples of the pitch, VSS bumps half a
+# pitch further in x and y.
+set bump_pitch 50.0
+set bump_origin_x 12.5
+set bump_origin_y 12.5
+
+# SCAN
+# The top's own flops form chains 0 to 3, and the RTL wires the shards' chains
+# through to the other ports.
+set scan_enable_port scan_en
+set scan_clocks {clk}
+set scan_exclude {_sync.}
+set scan_chain_ports {0 1 2 3}
+set scan_chain_limit 1500
+
+# PLACEMENT
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set layer_adjustment 0.25
+set place_density 0.60
+set max_fanout 24

@@ -1,0 +1,22 @@
+source flow/load.tcl
+open_stage 5_2_stitch
+set_max_fanout $max_fanout [current_design]
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup is repaired in functional operation. The flow's own reading of the SDC
+# times the scan enable at the core period, where only the 10 ns shift clock
+# applies, and its tree of 3,000 loads would take all of the repair.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 5_place
