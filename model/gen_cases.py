@@ -158,6 +158,17 @@ class OrTouchModel(OrchidModel):
         return super().process(event)
 
 
+class DisturbedRegisterModel(OrchidModel):
+    """Every configuration packet to another address flips some bits of one register."""
+    register = FILL_MIN
+    flip = 0
+
+    def process(self, event):
+        if om.bits(event, 127, 125) == om.CONFIG and om.bits(event, 114, 107) != self.register:
+            self.registers[self.register] ^= self.flip
+        return super().process(event)
+
+
 def variant(shard_class=Shard, model_class=OrchidModel):
     model = model_class()
     for shard in model.shards:
@@ -685,6 +696,30 @@ def config():
     case.put(configure(CANCEL_RATIO, 16, (1 << 85) - 1), 0)
     assert case.put(cancel(second, 0, 0x600, 120, time), 0, DRAIN)
 
+    # FILL_MIN and CANCEL_RATIO hold through packets to every other address. FILL_MIN has
+    # alternate bits set, and after each packet a key in every shard fills to one below it and
+    # then to it. CANCEL_RATIO is then checked at the exact bound, 16 * 2640 = 256 * 165.
+    minimum = 0x5A5A5
+    case.put_all([configure(CANCEL_RATIO, 0), configure(FILL_MIN, minimum)], 2, DRAIN)
+    events = []
+    for address, data in ((CANCEL_RATIO, 0), (HALF_LIFE_SHIFT, 20), (WEIGHT_SHIFT, 4), (HASH_SEED, 0),
+                          (0x05, 0xFFFFFFFF), (0x83, 0xFFFFFFFF)):
+        events.append(configure(address, data))
+        for key in fresh(4):
+            events += [fill(key, 1, minimum - 1, time), fill(key, 1, 1, time)]
+    events += [configure(FILL_MIN, 1), configure(CANCEL_RATIO, 165)]
+    for number, key in enumerate(fresh(8)):
+        events += [add(key, 0, 0x780 + number, 1000, 2651, time), cancel(key, 0, 0x780 + number, 2651, time),
+                   fill(key, 1, 256 + number // 4, time)]
+    for register, flip in ((FILL_MIN, 0x10), (FILL_MIN, 0x80000), (CANCEL_RATIO, 0x01), (CANCEL_RATIO, 0x80)):
+        other = DisturbedRegisterModel()
+        other.register = register
+        other.flip = flip
+        case.expect_difference(f"register {register} disturbed by {flip:#x}", events,
+                               other_model=case.replay(other))
+    results = case.put_all(events, 0)
+    assert sum(1 for result in results if result) == 6 * 4 + 4
+
     # HASH_SEED moves keys: the first key leaves its entry and a new key lands on a loaded one
     new_seed = 0x5EED1234
     moved = Keys(new_seed, (20, 21))
@@ -929,6 +964,35 @@ def ticks():
                                    other_model=copy.deepcopy(unwrapped))
         case.put_all(probe, 0)
         alerts_of(unwrapped, probe)
+
+    # The entry at each shard's sweep index and the one after it, written a step before a
+    # one-step tick and probed a step after it. Two decays round differently from one over
+    # both steps, so the probes show which entry the tick swept, and so where the index
+    # stands after all the bursts above.
+    case.put_all([configure(HALF_LIFE_SHIFT, 26), configure(FILL_MIN, 0xFFFFFF)], 0, DRAIN)
+    written = time + 10
+    tick_time = (written | (STEP - 1)) + 6
+    probe_time = tick_time + STEP // 2
+    for volume in range(0x80000, 0xFFFFF, 0x101):
+        single = om.decay_volumes([0, 0, 0, volume], written, probe_time, 26)
+        swept = om.decay_volumes(om.decay_volumes([0, 0, 0, volume], written, tick_time, 26),
+                                 tick_time, probe_time, 26)
+        if single != swept:
+            break
+    shifted = copy.deepcopy(case.model)
+    pairs = []
+    for shard, model_shard in enumerate(case.model.shards):
+        index = model_shard.sweep_index
+        pairs += [keys.take(shard, index), keys.take(shard, (index + 1) % 512)]
+        shifted.shards[shard].sweep_index = (index + 1) % 512
+    events = [fill(key, 1, volume, written) for key in pairs] + [fill(other, 0, 1, tick_time)]
+    case.put_all(events, 0)
+    alerts_of(shifted, events)
+    for key in pairs:
+        probe = probe_fill_min(case, key, 1, probe_time)
+        case.expect_difference("sweep index one entry on", probe, other_model=copy.deepcopy(shifted))
+        case.put_all(probe, 0, DRAIN)
+        alerts_of(shifted, probe)
     case.put(configure(FILL_MIN, 1))
     return case
 
