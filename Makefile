@@ -139,7 +139,7 @@ build/$(1)/5_place_timing.txt: build/$(1)/5_place_report.stamp
 	$$(foreach mode,$$(MODES),$$(call run,build/$(1)/5_report_$$(mode).log,$$($(1)_env) \
 	  SIGNOFF_MODE=$$(mode) REPORT_STAGE=5_place $$(OPENROAD) flow/report.tcl);)
 	@for mode in $$(MODES); do \
-	  echo "$$$$mode: $$$$(head -n 2 build/$(1)/5_place_timing_$$$$mode.txt | tr '\n' ' ')"; \
+	  echo "$$$$mode: $$$$(head -n 4 build/$(1)/5_place_timing_$$$$mode.txt | tr '\n' ' ')"; \
 	done | tee $$@
 
 build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py

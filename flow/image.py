@@ -22,8 +22,7 @@ if outline is not None:
 # Cell and macro outlines are filled, with the top straps and the pins over them.
 styles = [("OUTLINE", 0x9ab8d8, 0x4a6f99, 0), ("M4.PIN", 0xd04040, 0xd04040, 0),
           ("M5.PIN", 0xd04040, 0xd04040, 0), ("M6.PIN", 0xd04040, 0xd04040, 0),
-          ("M6", 0xe8c070, 0xe8c070, 1), ("M7", 0xb0d890, 0xb0d890, 1),
-          ("M9", 0xc8a0d8, 0xc8a0d8, 1)]
+          ("M6", 0xe8c070, 0xe8c070, 1), ("M9", 0xc8a0d8, 0xc8a0d8, 1)]
 indexes = {layout.get_info(index).name: index for index in layout.layer_indexes()}
 for name, fill, frame, hollow in styles:
     if name not in indexes:

@@ -7,6 +7,7 @@ estimate_parasitics -placement
 set report $build_dir/$::env(REPORT_STAGE)_timing_$mode.txt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} \
@@ -16,9 +17,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # AREA AND THRESHOLD VOLTAGES
 if {$mode eq "func"} {
-  set summary_file $build_dir/$::env(REPORT_STAGE)_area.txt
-  report_design_area > $summary_file
-  set summary [open $summary_file a]
+  tee -quiet -variable area report_design_area
+  set summary [open $build_dir/$::env(REPORT_STAGE)_area.txt w]
+  puts -nonewline $summary $area
   set counts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

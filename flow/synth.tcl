@@ -55,6 +55,18 @@ foreach lib $slow_libs {
 abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $::env(CLOCK_PERIOD_PS)
 
+# A block keeps its own parameters, and the netlist readers after synthesis take
+# none on an instance.
+foreach module $::env(BLACKBOXES) {
+  set names {}
+  foreach {- name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
+    dict set names $name 1
+  }
+  foreach name [dict keys $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
