@@ -59,12 +59,13 @@ check-floorplan: build/$(LEVEL)/5_place.odb
 	  flow/check_floorplan.py $<)
 	@cat build/$(LEVEL)/5_check_floorplan.log
 
-# The CI slice takes the shard through global placement and scan stitching,
-# then holds it to its constraints, macros, supplies and floorplan targets.
-ci-flow: build/orchid_shard/5_2_stitch.odb
+# The CI slice holds the shard after global placement and stitching to its
+# constraints, macros and supplies, and the legal placement to the floorplan
+# and scan targets.
+ci-flow: build/orchid_shard/5_2_stitch.odb build/orchid_shard/5_place.odb
 	$(call run,build/orchid_shard/ci_constraints.log,$(orchid_shard_env) $(OPENROAD) flow/ci_check.tcl)
 	$(call run,build/orchid_shard/ci_floorplan.log,$(orchid_shard_env) $(OPENROAD_PYTHON) \
-	  flow/check_floorplan.py $<)
+	  flow/check_floorplan.py build/orchid_shard/5_place.odb)
 	@cat build/orchid_shard/ci_constraints.log build/orchid_shard/ci_floorplan.log | grep -E "^(pass|fail|checked)"
 
 # SHARD VIEWS

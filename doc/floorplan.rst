@@ -1,0 +1,200 @@
+Orchid-SLD floorplan
+====================
+
+Orchid-SLD is laid out in two levels. The shard, ``orchid_shard``, is hardened once and placed four times in the top, ``orchid_top``, two copies on each side of a central column that holds the top's own logic and the touch-table SRAMs.
+Every outline below is derived from the placed design, so the figures move when the RTL does.
+They were taken from the placement of the shard at ``DECAY_MULS = 4`` and of the top around its views.
+
+Shard
+-----
+
+Outline
+~~~~~~~
+
+We size the shard from its placed cell and macro area at 52% utilization, with utilization counted as cells, taps and macros over the core.
+The core is a 1.4:1 rectangle inset by four rows (1.08 um) on every side, so that the edge rails and their vias stay inside the die.
+
+================================== ===============
+Item                               Value
+================================== ===============
+Standard cells after placement     32,572 cells, 4,169 um2
+Taps and endcaps                   2,795 cells, 82 um2
+Macros (4 x 256x64, 2 x 256x128)   5,618 um2
+Total                              9,869 um2
+Core at 52%                        18,979 um2
+Core, 3,026 sites by 430 rows      163.404 x 116.10 um
+Die                                165.564 x 118.26 um (1.40:1)
+Utilization as placed              52.0%
+================================== ===============
+
+The first estimate of 157 x 112 um was 58% full once placed, so the outline grew by 5% in each direction.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The master is the north-west copy, so the channel is to its south and the column to its east.
+Macros hang from the north edge, away from the channel, in four columns from the outer (west) edge inward.
+Every column is 84 um tall, which leaves a 32.1 um band on the channel side for the clock root and the connections between the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Orientation
+     - Pins face
+     - x (um)
+     - Strip to its east
+   * - order, outer
+     - ``u_order_ram0``, ``u_order_ram1``
+     - MY
+     - east
+     - 1.080
+     - order logic, 20 um
+   * - order, inner
+     - ``u_order_ram2``, ``u_order_ram3``
+     - R0
+     - west
+     - 37.800
+     - none, back to back
+   * - state, outer
+     - ``u_state_ram0``
+     - MY
+     - east
+     - 55.512
+     - state datapath, 48 um
+   * - state, inner
+     - ``u_state_ram1``
+     - R0
+     - west
+     - 120.204
+     - port strip, 27.6 um
+
+- The second order stack and the first keyed-state macro stand back to back, 1 um apart, so that no row is left between them. A row strip under 14 um beside a macro would get no tap.
+- The fakeram pins are all on one vertical edge, on M4. Every macro origin is put on the M4 track pitch, so its pins are on track. ``place_macro`` would also round to rows and push the top edge past the core, so the flow places them exactly.
+- A 2 um halo around every macro has no rows.
+- The datapath strip carries the four decay multipliers and the 128-bit bypass. It fills its 48 um and spills into the channel band, while the order strip is half used and the port strip holds its FIFOs next to the ports.
+
+Ports
+~~~~~
+
+All 206 signal ports are on M6 on the east edge, between 3 and 57 um from the south corner, which is the half next to the channel.
+From south to north they run ``clk``, ``rst_n``, the command port, the alert port, BIST and then test.
+Pins stand at least two M6 tracks apart.
+
+Power grid
+~~~~~~~~~~
+
+===== =========================== ================= =========
+Layer Use                         Width, pitch (um) Direction
+===== =========================== ================= =========
+M1    rails                       0.018, 0.54       follow pins
+M2    rails                       0.018, 0.54       follow pins
+M5    straps                      0.12, 5.4         vertical
+M6    straps and supply pins      0.288, 5.4        horizontal
+===== =========================== ================= =========
+
+The fakeram supply bars are on M4 across each macro and are reached from the M5 straps.
+Signals route on M2 to M6.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top follows from the shard outline.
+The two shards of each side stand 8 um apart across their channel, and 4 um gaps separate them from the 64 um column.
+A 14 um band of rows along the south edge serves test access, and 7 um margins on the west and east edges keep the ports clear of the shards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sum (um)
+     - Value (um)
+   * - Width
+     - 7 + 165.564 + 4 + 64 + 4 + 165.564 + 7
+     - 417.128
+   * - Height
+     - 14 + 118.26 + 8 + 118.26 + 4
+     - 262.52
+   * - Core
+     - inset by 1.08 on every side
+     - 414.936 x 260.28
+
+The top is 1.59:1 against the planned 1.6:1.
+
+Shard copies
+~~~~~~~~~~~~
+
+Each copy is mirrored from the master, so that its ports face the column next to its own channel.
+``place_macro`` rounds each copy so that its M6 pins fall on the top's tracks, which moves it by less than 0.1 um.
+
+========== ====== =========== ===================
+Instance   Corner Orientation Lower left (um)
+========== ====== =========== ===================
+u_shard0   NW     R0          7.000, 140.288
+u_shard1   SW     MX          7.000, 14.060
+u_shard2   NE     MY          244.564, 140.288
+u_shard3   SE     R180        244.564, 14.060
+========== ====== =========== ===================
+
+Both channels are 7.97 um wide, within the 10 um limit.
+The two touch SRAMs stand one over the other at the middle of the column, centred on the channel line, pins west towards parse (R0, lower left at 200.204, 94.272 and 200.204, 136.272).
+
+Ports
+~~~~~
+
+- Ingress (``evt_valid``, ``evt_ready``, ``evt_data``) is on the west edge, alternating between M4 and M6, within 8 um of the middle of the west channel.
+- Alerts (``alert_valid``, ``alert_ready``, ``alert_data``) are on the east edge in the same way, within 5 um of the east channel.
+- Test access, scan, ``clk`` and ``rst_n`` are on M5 on the south edge, under the column.
+
+Power grid
+~~~~~~~~~~
+
+The top repeats the shard's rails and M5 and M6 straps where it has rows, and adds M7 to M9.
+M7 is the only layer that crosses a shard, north to south, and it meets the shard's M6 pins through a macro grid.
+
+===== ============================ ================= ==========
+Layer Use                          Width, pitch (um) Direction
+===== ============================ ================= ==========
+M7    straps over the whole die    0.544, 10.8       vertical
+M8    straps                       1.6, 12.5         horizontal
+M9    bump straps and supply pins  1.6, 50 (3 sets)  vertical
+===== ============================ ================= ==========
+
+We read the 50 um bump pitch as the spacing of each rail's bumps.
+VDD bumps stand at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um.
+Each bump is taken as a 16 um square pad, and three M9 straps of its own rail, 5 um apart, run under each column of pads, so a pad meets all three.
+The M6 to M7 vias have a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, to keep the cuts as far apart as the deck asks.
+The top's signals route on M2 to M7.
+
+Scan
+----
+
+========== ====== ============== ================
+Level      Chains Flops a chain  Limit
+========== ====== ============== ================
+shard      4      747            1,500
+top        4      1,635 to 1,637 1,500
+========== ====== ============== ================
+
+Chains are stitched after global placement along a serpentine of bands eight rows high, and cut into equal lengths.
+Every link inverts, since the scan flop (SDFH) has only QN.
+The top's own flops do not fit four chains of 1,500: 6,546 flops need at least five.
+The floorplan check fails on this, and it needs a change to the chain plan or to the top's register count.
+
+Checks
+------
+
+``make check-floorplan`` and the CI slice hold the placed design to these targets and fail on a miss:
+
+- utilization of the shard within 50 to 54%
+- no cell within the macro halo
+- macro columns in order, with their orientations, pin edges and the north edge, and the four shard copies in their corners with channels of at most 10 um
+- every port on its edge, half and layer
+- every scan flop on exactly one chain from ``scan_in`` to ``scan_out`` of one index, each chain within 1,500 flops
+- signal layers up to M6 in the shard and M7 in the top, and supply straps only on the layers of the tables above
+
+The channel widths of the column gaps, the halo of the touch SRAMs and the placement density inside the column are not checked.
