@@ -209,6 +209,20 @@ def next_scan_inputs(net):
     return found
 
 
+def reachable_nets(net):
+    """Names of the nets that a net reaches through buffers and inverters."""
+    names, nets = set(), [net]
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in names:
+            continue
+        names.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and is_buffer(iterm.getInst()):
+                nets.extend(out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal())
+    return names
+
+
 problems = []
 scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
 on_chains = set()
@@ -239,10 +253,28 @@ for index in chain_ports:
     if length > limit:
         problems.append(f"chain {index} holds {length} flops, above {limit}")
     print(f"  chain {index}: {length} flops")
+# the shards' own chains, wired through the top by the RTL
+through = 0
+for shard in (m for m in macros if m.getMaster().getName() == "orchid_shard"):
+    number = int(re.search(r"(\d+)$", shard.getName()).group(1))
+    for chain in range(4):
+        index = 4 * number + 4 + chain
+        start = block.findBTerm(f"scan_in[{index}]")
+        if start is None:
+            problems.append(f"no scan_in[{index}] for {shard.getName()}")
+            continue
+        entry = shard.findITerm(f"scan_in[{chain}]")
+        if entry.getNet() is None or entry.getNet().getName() not in reachable_nets(start.getNet()):
+            problems.append(f"scan_in[{index}] does not reach {shard.getName()}/scan_in[{chain}]")
+        exit_net = shard.findITerm(f"scan_out[{chain}]").getNet()
+        if f"scan_out[{index}]" not in [b.getName() for b in next_scan_inputs(exit_net)]:
+            problems.append(f"{shard.getName()}/scan_out[{chain}] does not reach scan_out[{index}]")
+        through += 1
 left_off = scan_flops - on_chains
 if left_off:
     problems.append(f"{len(left_off)} scan flops on no chain")
-verdict(f"{len(chain_ports)} chains of at most {limit} flops hold every scan flop", problems)
+wired = f", {through} shard chains wired through" if through else ""
+verdict(f"{len(chain_ports)} chains of at most {limit} flops hold every scan flop{wired}", problems)
 
 # ROUTING LAYERS
 problems = []
