@@ -1,0 +1,124 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own and leaves out what spans the hierarchy or is a target of the specification alone.
+Five scripts in ``checks/`` cover that ground: a scan shift simulation, flat timing, the clock tree across both levels, the size and floorplan targets, and the IR maps with the SRAM power.
+They read the flow's databases and the sign-off run folders as data and write their scratch files under ``build/checks``.
+
+Every script exits with status 1 on a miss, and also when a tool, file or report section is missing, a line cannot be parsed, a tool crashes or a tool runs out of time.
+Each prints one summary line that can be quoted, such as ``slvt_share_pct 24.0``.
+The scripts use at most four threads and keep to four CPUs, the last ones of the machine unless ``CHECK_CPUS`` (for example ``8-11``) names others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Limit
+     - Summary line
+   * - Scan shift
+     - ``python3 checks/scan_shift.py LEVEL``
+     - every chain shifts, at most 1,500 flops a chain, every scan flop on exactly one chain
+     - ``scan_chains_passing``
+   * - Flat timing
+     - ``python3 checks/flat_timing.py``
+     - setup and hold slack of at least 0 in every mode at SS and FF
+     - ``flat_slack_ps``
+   * - Clock tree
+     - ``python3 checks/clock_tree.py``, after flat timing
+     - skew within 100 ps and insertion delay within 595 ps at SS
+     - ``clock_skew_ps``
+   * - Targets
+     - ``openroad -python -exit checks/targets.py``
+     - SLVT at most 35% of cells at each level, shard utilization 50 to 54%, channels at most 10 um
+     - ``slvt_share_pct``
+   * - IR maps and SRAM power
+     - ``python3 checks/ir_map.py RUN``
+     - at least 3 mW for every ``fakeram_256x64`` and 5 mW for every ``fakeram_256x128``
+     - ``ir_hot_spot_mv``
+
+By default a script takes the latest database of each level, ``6_final.odb`` and else ``5_place.odb``, and ``--stage NAME`` names another.
+
+Scan shift
+----------
+
+The netlist of each level is written from its database by ``checks/export.tcl``, without taps, fill and decap.
+For the top, the shard's netlist is read with it as the module of the four copies.
+The chains are traced in the netlist itself, from each ``scan_in`` bit through buffers and inverters to an ``SI`` pin, and onward from that flop's ``QN``.
+A trace that reaches the ``scan_in`` pin of a shard copy follows the shard's chain inside and comes out at the copy's ``scan_out`` pin.
+The trace fails when a net on the chain has more than one driver, when a chain splits, loops or ends on another ``scan_out`` bit, and when a top chain from 4k+4 to 4k+7 does not pass through ``u_shard<k>``.
+
+Every SDFH inverts, and so does every inverter on a link, so each chain is expected to deliver its input inverted or not according to the parity that the trace counts.
+Icarus then simulates the level with ``test_mode`` and ``scan_en`` at 1 and a 10 ns clock.
+A random pattern is shifted in for the longest chain's length plus 64 cycles, and every ``scan_out`` bit is compared from the cycle after its own chain's length on.
+An unknown value counts as a wrong bit.
+
+The cell models are the kit's RVT models, written to ``build/checks/models`` once for each flavour with each primitive once.
+Flop outputs there get 10 ps of delay, because with zero delay a flop behind a clock gate or a deeper branch of the clock tree takes its neighbour's new value on the same edge.
+The SRAMs use the project's own models in ``tb/``.
+
+Options:
+
+- ``--netlist FILE`` takes a netlist in place of the one written from the database, and ``--shard-netlist FILE`` does the same for the shard under the top.
+
+Flat timing
+-----------
+
+One OpenSTA session for each mode and corner reads the top's netlist with the shard's as the module of ``u_shard0`` to ``u_shard3``, the top's SPEF, and the shard's SPEF for each copy with ``-path``.
+The top's SDC is read with ``SIGNOFF_MODE`` set to ``func``, ``shift`` or ``mbist``, as the sign-off command sets it.
+A session holds one corner because the kit's SS and FF libraries do not have the same arcs on the XOR, XNOR and half-adder cells, and OpenSTA cannot match them across corners in one session.
+
+The top's SDC names only the top's own engine and touch-table macros.
+The session therefore adds what the shard's SDC sets inside the block: the 10% derate on ``fakeram_256x128`` and, in ``mbist``, case analysis of 0 on the ``QN`` of each copy's BIST busy flop.
+Port budgets count from the mean clock arrival of all registers of both levels, so they can differ from the top's own run by a few picoseconds once the trees are built.
+
+Until both levels are routed, the parasitics are estimated from placement by ``estimate_parasitics -placement``, and ASAP7 has one RC set, so the estimate serves SS and FF.
+Once ``6_final.odb`` exists at both levels, the script reads ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from the sign-off run of each level (``build/signoff/orchid_shard`` and ``build/signoff/orchid_top``, or the two folders given by ``--run``), and it fails if any of them is missing.
+Clocks are propagated only when both levels have a tree, which the script takes to be true when the ``clk`` net at the port drives at most 64 pins.
+Until then they are ideal, and the summary line says so.
+
+Clock tree
+----------
+
+The ``func`` session at SS also records the clock arrival at every register clock pin of both levels with the clock propagated, tree or not.
+``checks/clock_tree.py`` reads that session and fails if it is older than either database.
+
+- Insertion delay is the latest late arrival of ``clk`` at a flop of either level, with the 5% derate.
+- Skew is OpenSTA's setup skew of ``clk`` over the register pairs of both levels, with clock reconvergence pessimism removed and the clock uncertainty taken out again.
+- The spread of all arrivals without pessimism removal, and the earliest and latest arrival at the top's flops, each shard's flops and the SRAM clock pins, are printed for diagnosis.
+
+A level whose ``clk`` net drives more than 64 pins has no tree, and the check fails.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - How it is counted
+     - Limit
+   * - SLVT share
+     - ``*_ASAP7_75t_SL`` cells over all standard cells, with taps, fill, decap and macros left out, for the shard, the top's own cells and the whole chip (the top and four shards)
+     - 35% at each
+   * - Shard utilization
+     - cells, taps and macros over the core of the shard
+     - 50 to 54% (52% planned)
+   * - Channels
+     - the gap between the two shards on each side of the column
+     - 10 um
+
+``--shard`` and ``--top`` take other databases.
+
+IR maps and SRAM power
+----------------------
+
+The script reads a sign-off run folder: ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` (every supply pin and its voltage), ``power/instances.tsv`` (Liberty power of every instance) and ``report.json`` (which names the level).
+The drop is taken against 0.63 V on VDD and against 0 V on VSS.
+
+- A map of each rail is written to ``build/checks/ir/RUN/VDD.png`` and ``VSS.png``, with the worst drop of each bin and the hot spots circled and numbered.
+- A hot spot is a bin that no bin within an eighth of the die's longer side exceeds, and that holds at least a quarter of the worst drop. At most three are listed, each with its coordinates, the region within 10% of its peak, the nearest cells and the nearest macro.
+- Each SRAM's power is its Liberty power from the run plus the ``macro_mw`` of the level's configuration. The run must hold exactly four ``fakeram_256x64`` and two ``fakeram_256x128`` in a shard and two ``fakeram_256x64`` in the top.
+
+The drop limit itself is judged by the sign-off command, not here.
+The script has so far run only on small voltage and power files made up for its test, because no sign-off run with IR exists yet.
