@@ -11,8 +11,8 @@ LEVELS = ("orchid_shard", "orchid_top")
 SHARDS = ("u_shard0", "u_shard1", "u_shard2", "u_shard3")
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
-# Stages are taken in this order, newest first, unless one is named.
-STAGES = ("6_final", "5_place")
+# Unless one is named, the stage is the final database, else the last numbered step of stage 6
+# (clock tree, routing), else the placement.
 THREADS = 4
 
 
@@ -36,7 +36,9 @@ def pin_threads():
 
 
 def database(level, stage=None):
-    names = [stage] if stage else STAGES
+    steps = sorted((path.stem for path in (BUILD / level).glob("6_[0-9]*_*.odb")),
+                   key=lambda name: int(name.split("_")[1]), reverse=True)
+    names = [stage] if stage else ["6_final", *steps, "5_place"]
     for name in names:
         path = BUILD / level / f"{name}.odb"
         if path.exists():

@@ -37,7 +37,8 @@ The scripts use at most four threads and keep to four CPUs, the last ones of the
      - at least 3 mW for every ``fakeram_256x64`` and 5 mW for every ``fakeram_256x128``
      - ``ir_hot_spot_mv``
 
-By default a script takes the latest database of each level, ``6_final.odb`` and else ``5_place.odb``, and ``--stage NAME`` names another.
+By default a script takes the latest database of each level: ``6_final.odb``, else the last numbered step of stage 6 (``6_1_cts.odb`` and on), else ``5_place.odb``.
+``--stage NAME`` names another.
 
 Scan shift
 ----------
