@@ -9,6 +9,7 @@ MODES = ("func", "shift", "mbist")
 CORNERS = ("SS", "FF")
 FOLDER = SCRATCH / "flat"
 UNMATCHED = re.compile(r"^Warning \d+: .*(not found|no valid objects|matches nothing)", re.M)
+UNFITTED = re.compile(r"^Warning \d+: .*\.spef.* not found", re.M)
 
 
 def inputs(arguments):
@@ -23,7 +24,7 @@ def inputs(arguments):
             spefs = {corner: ROOT / folder / "parasitics" / f"{corner}.spef" for corner in CORNERS}
             for path in [netlist, *spefs.values()]:
                 if not path.exists():
-                    raise CheckError(f"routed, but the sign-off run has no {relative(path)}")
+                    raise CheckError(f"the sign-off run has no {relative(path)}")
             files[level] = {"netlist": netlist, "spef": spefs, "source": netlist}
         return files
     files = {"parasitics": "estimated from placement"}
@@ -54,8 +55,10 @@ def session(files, mode, corner, clocks):
     log = FOLDER / f"{name}.log"
     run(["sta", "-no_init", "-exit", "-threads", str(THREADS), str(ROOT / "checks" / "flat_timing.tcl")],
         log, 1800, env)
-    unmatched = UNMATCHED.findall(log.read_text(errors="replace"))
-    if unmatched:
+    text = log.read_text(errors="replace")
+    if UNFITTED.search(text):
+        raise CheckError(f"{name}: the parasitics do not fit the netlists, see {relative(log)}")
+    if UNMATCHED.search(text):
         raise CheckError(f"{name}: constraints that match nothing, see {relative(log)}")
     found = {}
     for line in results.read_text().splitlines():
@@ -84,6 +87,9 @@ def check():
     arguments = parser.parse_args()
     pin_threads()
     FOLDER.mkdir(parents=True, exist_ok=True)
+    summary_path = FOLDER / "summary.json"
+    if summary_path.exists():
+        summary_path.unlink()
     files = inputs(arguments)
     for level in LEVELS:
         print(f"{level}: {relative(files[level]['source'])}")
@@ -114,7 +120,7 @@ def check():
         "source_times": {level: files[level]["source"].stat().st_mtime for level in LEVELS},
         "clock_net_pins": table["func", "SS"]["clock_net_pins"],
     }
-    (FOLDER / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
+    summary_path.write_text(json.dumps(summary, indent=2) + "\n")
     setup_slack = table[worst_setup]["setup"]["slack"]
     hold_slack = table[worst_hold]["hold"]["slack"]
     print(f"flat_slack_ps setup {setup_slack:.1f} ({' '.join(worst_setup)}) hold {hold_slack:.1f}"
