@@ -19,8 +19,10 @@ MODES := func shift mbist flow
 SDC_orchid_shard ?= constraints/orchid_shard.sdc
 SDC_orchid_top ?= constraints/orchid_top.sdc
 
-# The top takes the shard's abstract and timing views, written from its latest stage.
-SHARD_VIEW_STAGE := 5_place
+# The top takes the shard's abstract and timing views, written from its latest
+# stage. Until the clock tree stage, that is the placed shard over a
+# provisional tree built for the views alone.
+SHARD_VIEW_STAGE := 5_4_view_tree
 SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef \
   $(foreach corner,SS TT FF,build/orchid_shard/views/orchid_shard_$(corner).lib)
 orchid_top_views := $(SHARD_VIEWS)
@@ -69,6 +71,12 @@ ci-flow: build/orchid_shard/5_2_stitch.odb build/orchid_shard/5_place.odb
 	@cat build/orchid_shard/ci_constraints.log build/orchid_shard/ci_floorplan.log | grep -E "^(pass|fail|checked)"
 
 # SHARD VIEWS
+build/orchid_shard/5_4_view_tree.stamp: build/orchid_shard/5_place.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_shard_common) flow/view_tree.tcl
+
+build/orchid_shard/5_4_view_tree.odb: build/orchid_shard/5_4_view_tree.stamp
+	$(call run,build/orchid_shard/5_4_view_tree.log,$(orchid_shard_env) $(OPENROAD) flow/view_tree.tcl)
+
 build/orchid_shard/views.stamp: build/orchid_shard/$(SHARD_VIEW_STAGE).odb FORCE
 	@flow/stamp.sh $@ $< $(orchid_shard_common) flow/views.tcl
 
@@ -147,8 +155,7 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py
 	$$(call run,build/$(1)/5_image.log,$$($(1)_env) IMAGE_DB=$$< IMAGE_DEF=build/$(1)/5_place.def \
 	  $$(OPENROAD) flow/image.tcl)
 	$$(call run,build/$(1)/5_image_klayout.log,klayout -zz -r flow/image.py \
-	  -rd definition=build/$(1)/5_place.def -rd picture=$$@ -rd width=1000 -rd height=720 \
-	  -rd layer_properties=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
+	  -rd definition=build/$(1)/5_place.def -rd picture=$$@ -rd width=1000)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -170,6 +170,15 @@ Each bump is taken as a 16 um square pad, and three M9 straps of its own rail, 5
 The M6 to M7 vias have a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, to keep the cuts as far apart as the deck asks.
 The top's signals route on M2 to M7.
 
+Shard views
+-----------
+
+The top reads the shard through an abstract and a timing model, both written from the placed shard.
+
+- The abstract obstructs M1 to M6 over the whole core and keeps the signal and supply pins on M6, so only M7 and above cross a shard.
+- The timing model is written once for each corner (SS, TT and FF), each in a session of its own, from a copy of the shard's SDC without ``set_driving_cell``.
+- The placed shard has no clock tree, and its clock gates drive their registers bare, which would enter the model as 1.5 ns of insertion. The views are therefore written over a provisional tree of LVT buffers on M5 wire, built for the views alone, with 271 to 466 ps of insertion at SS. The clock tree stage will replace it.
+
 Scan
 ----
 

@@ -15,9 +15,9 @@ south = stage.number("south_band")
 channel = stage.number("channel_width")
 
 
-def place(name, orientation, x, y, exact=False):
+def place(name, orientation, x, y):
     stage.tcl(f"place_macro -macro_name {{{macros[name].getName()}}} -orientation {orientation}"
-              f" -location {{{x:.3f} {y:.3f}}}" + (" -exact" if exact else ""))
+              f" -location {{{x:.3f} {y:.3f}}}")
     box = macros[name].getBBox()
     print(f"{name} {orientation} at {box.xMin() / stage.dbu:.3f} {box.yMin() / stage.dbu:.3f}")
     placed.add(name)

@@ -13,9 +13,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset
 # Each rail's bumps stand 50 um apart, VDD and VSS offset by 25 um. Three M9
 # straps run under each column of pads, so a 16 um pad meets them all.
 foreach shift {-5.0 0.0 5.0} {
-  set offset [expr {$bump_origin_x + $shift - 0.8 - [lindex $core_area 0]}]
+  set offset [expr {$bump_origin_x + $shift - [lindex $core_area 0]}]
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
-    -pitch $bump_pitch -offset $offset
+    -pitch $bump_pitch -offset $offset -starts_with POWER
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -11,7 +11,8 @@ proc read_physical_views {} {
   }
 }
 
-# One corner a session, as the closing notes advise for views and slack alike.
+# One corner a session. With several loaded, a timing view takes the slow
+# corner's clock-to-output at every corner.
 proc read_timing_views {corner} {
   global macro_libs level_libs platform_dir
   source $platform_dir/liberty_suppressions.tcl

@@ -37,6 +37,7 @@ set touch_macros {u_touch_ram0. u_touch_ram1.}
 set touch_orientation R0
 set macro_halo 2.0
 
+
 # Ingress enters west and alerts leave east, centred on their channels, and
 # test access, clocks and resets come in from the south, under the column.
 set pin_layers(W) {M4 M6}
@@ -52,11 +53,10 @@ set pin_span(S) [list [expr {$side_margin + $shard_width}] \
   [expr {$die_width - $side_margin - $shard_width}]]
 
 # POWER GRID
-# VDD bumps stand at the origin plus multiples of the pitch, VSS bumps half a
-# pitch further in x and y.
+# VDD bump columns stand at the origin plus multiples of the pitch, and VSS
+# columns half a pitch further east.
 set bump_pitch 50.0
 set bump_origin_x 12.5
-set bump_origin_y 12.5
 
 # SCAN
 # The top's own flops form chains 0 to 3, and the RTL wires the shards' chains

@@ -23,8 +23,8 @@ setattr -unset init
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-# Multipliers get Booth encoding and adders a Kogge-Stone carry tree, which
-# the closing notes found faster than the kit's full-adder cells.
+# Multipliers get Booth encoding and adders a Kogge-Stone carry tree. The kit's
+# full-adder cells are too slow for the decay multipliers at this clock.
 synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 
 # Cells take the names of the wires they drive, so registers keep their RTL names.
@@ -45,6 +45,7 @@ setundef -zero
 set constraint_file $out_dir/abc.constr
 set stream [open $constraint_file w]
 puts $stream "set_driving_cell $buffer_cell"
+# the load of four BUFx1 inputs, as the kit gives ABC
 puts $stream "set_load 3.898"
 close $stream
 

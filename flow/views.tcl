@@ -16,7 +16,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 set ::env(SDC) $views_dir/views.sdc
+set ::clock_tree_built 1
 open_stage $::env(VIEW_STAGE) $corner
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # VIEWS

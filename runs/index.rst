@@ -1,0 +1,17 @@
+Runs
+====
+
+Setup and hold are the worst slacks in ps, in func mode at SS with ideal clocks, and TNS is the total of setup.
+Overflow is from a global route of the placed database, and area counts cells and macros (for the top, the shards too).
+A dash is a figure that was not taken.
+
+============ ===== ======= ========= ======= ===== ======== ======== =====================================
+Level        Stage Setup   TNS       Hold    DRC   Overflow Area um2 Record
+============ ===== ======= ========= ======= ===== ======== ======== =====================================
+orchid_shard place -161.6  -8,320    13.9    --    --       9,881    Shard placement on the first RTL
+orchid_shard place -2.0    -3.8      --      --    --       --       Shard placement on the first RTL
+orchid_shard place +0.8    0         13.8    --    0        9,869    Shard placement on the first RTL
+orchid_top   place +11.2   0         14.6    --    --       83,570   Top placement around the shard views
+orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
+orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
+============ ===== ======= ========= ======= ===== ======== ======== =====================================
