@@ -83,14 +83,18 @@ def export(level, odb, folder, parasitics=False):
     wanted = [netlist, spef] if parasitics else [netlist]
     if all(fresh(path, odb, script) for path in wanted):
         return netlist, spef if parasitics else None
-    env = {"LEVEL": level, "THREADS": str(THREADS), "DATABASE": str(odb), "NETLIST": str(netlist)}
+    # Written under other names and then renamed, so that a check running beside this one
+    # never reads a half-written netlist.
+    env = {"LEVEL": level, "THREADS": str(THREADS), "DATABASE": str(odb), "NETLIST": f"{netlist}.tmp"}
     if parasitics:
-        env["SPEF"] = str(spef)
+        env["SPEF"] = f"{spef}.tmp"
     run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(THREADS), str(script)],
         folder / f"{level}_export.log", 1800, env)
     for path in wanted:
-        if not path.exists():
+        written = Path(f"{path}.tmp")
+        if not written.exists():
             raise CheckError(f"the export wrote no {path}")
+        os.replace(written, path)
     return netlist, spef if parasitics else None
 
 

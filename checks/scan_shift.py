@@ -249,7 +249,7 @@ def simulate(level, netlists, modules, chains, folder):
             seen = samples[cycle][index]
             if seen != expected:
                 wrong.append((cycle, seen, expected))
-        results[index] = wrong
+        results[index] = (wrong, cycles - length)
     return results
 
 
@@ -308,6 +308,9 @@ def check():
             problems[index].append(f"passes through {through or 'no shard'}, not {wanted[0]} chain {wanted[1]}")
         if not wanted and through:
             problems[index].append(f"passes through {through}")
+        for inst, pin, end in chain.blocks:
+            if end is not None and end != pin.replace("scan_in", "scan_out"):
+                problems[index].append(f"enters {inst} at {pin} and leaves at {end}")
         if chain.end is not None and chain.flops:
             chains[index] = chain
     every_flop = tracer.scan_flops(level)
@@ -322,11 +325,11 @@ def check():
         chain = chains.get(index)
         length = len(traced[index].flops)
         if chain is not None:
-            wrong = results[index]
+            wrong, compared = results[index]
             if wrong:
                 cycle, seen, expected = wrong[0]
-                problems[index].append(f"{len(wrong)} of {CHECKED_BITS + max(len(c.flops) for c in chains.values()) - length}"
-                                       f" shifted bits wrong, first at cycle {cycle} ({seen} for {expected})")
+                problems[index].append(f"{len(wrong)} of {compared} shifted bits wrong,"
+                                       f" first at cycle {cycle} ({seen} for {expected})")
         else:
             problems[index].append("not simulated")
         links = "inverting" if traced[index].inverted else "non-inverting"
