@@ -122,4 +122,12 @@ The drop is taken against 0.63 V on VDD and against 0 V on VSS.
 - Each SRAM's power is its Liberty power from the run plus the ``macro_mw`` of the level's configuration. The run must hold exactly four ``fakeram_256x64`` and two ``fakeram_256x128`` in a shard and two ``fakeram_256x64`` in the top.
 
 The drop limit itself is judged by the sign-off command, not here.
-The script has so far run only on small voltage and power files made up for its test, because no sign-off run with IR exists yet.
+
+Not yet run
+-----------
+
+Some paths of these scripts have not met real data yet, because no level has a clock tree or routing:
+
+- flat timing on extracted parasitics from the sign-off runs, and with propagated clocks
+- the clock tree figures on a built tree, so the clock check fails on every database so far
+- the IR maps and SRAM power on a sign-off run, since the script has run only on small voltage and power files made up for its test
