@@ -71,7 +71,7 @@ A session holds one corner because the kit's SS and FF libraries do not have the
 
 The top's SDC names only the top's own engine and touch-table macros.
 The session therefore adds what the shard's SDC sets inside the block: the 10% derate on ``fakeram_256x128`` and, in ``mbist``, case analysis of 0 on the ``QN`` of each copy's BIST busy flop.
-Port budgets count from the mean clock arrival of all registers of both levels, so they can differ from the top's own run by a few picoseconds once the trees are built.
+Port budgets count from the mean clock arrival of all registers of both levels, so once the trees are built they can differ slightly from those of the top's own run.
 
 Until both levels are routed, the parasitics are estimated from placement by ``estimate_parasitics -placement``, and ASAP7 has one RC set, so the estimate serves SS and FF.
 Once ``6_final.odb`` exists at both levels, the script reads ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from the sign-off run of each level (``build/signoff/orchid_shard`` and ``build/signoff/orchid_top``, or the two folders given by ``--run``), and it fails if any of them is missing.
