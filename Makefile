@@ -43,7 +43,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
 # Run a step with its log in the build folder and show the end of it on failure.
 run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: all synth floorplan pdn scan place shard-views image check-floorplan ci-flow FORCE
+.PHONY: all synth floorplan pdn scan place shard-views image check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir FORCE
 
 all: place
 
@@ -54,6 +54,32 @@ scan: build/$(LEVEL)/4_scan.odb
 place: build/$(LEVEL)/5_place_timing.txt
 image: build/$(LEVEL)/5_place.png
 shard-views: $(SHARD_VIEWS)
+
+# CASES, BENCH AND CI
+# The bench's stimulus and expected alerts are generated from the reference model.
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/orchid_top.toml --only lock,design,bench --out build/bench_check
+
+ci:
+	bash tests/ci.sh
+
+# PROJECT CHECKS
+RUN ?= build/signoff/$(LEVEL)
+
+check-scan:
+	python3 checks/scan_shift.py $(LEVEL)
+
+check-flat:
+	status=0; python3 checks/flat_timing.py || status=1; python3 checks/clock_tree.py || status=1; exit $$status
+
+check-targets:
+	openroad -python -exit -no_splash checks/targets.py
+
+check-ir:
+	python3 checks/ir_map.py $(RUN)
 
 # CHECKS
 check-floorplan: build/$(LEVEL)/5_place.odb
