@@ -4,7 +4,7 @@ patience = 3
 
 # The shard's views, which an early run may take from a placed shard by -D shard_views=FOLDER
 [vars]
-shard_views = "build/orchid_shard"
+shard_views = "build/orchid_shard/views"
 
 [files]
 synth = "build/orchid_top/1_synth.v"
