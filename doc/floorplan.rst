@@ -124,6 +124,7 @@ A 14 um band of rows along the south edge serves test access, and 7 um margins o
      - 414.936 x 260.28
 
 The top is 1.59:1 against the planned 1.6:1.
+Its own 18,051 cells and 7,294 taps fill 14% of the core left beside the shards and SRAMs, since the shards set its size.
 
 Shard copies
 ~~~~~~~~~~~~

@@ -61,9 +61,7 @@ def y_center(box):
 
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
-         and inst.getMaster().getType() in ("CORE", "CORE_WELLTAP", "CORE_TIEHIGH", "CORE_TIELOW",
-                                            "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "CORE_ANTENNACELL")]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
 # UTILIZATION
 if target["utilization"]:

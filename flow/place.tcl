@@ -12,10 +12,15 @@ repair_design
 # applies, and its tree of 3,000 loads would take all of the repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
+# Legalizing moves cells off the places that repair timed, so setup is repaired
+# once more and the few cells it changes are legalized again.
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 optimize_mirroring
 check_placement -verbose
 

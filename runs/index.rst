@@ -11,7 +11,9 @@ Level        Stage Setup   TNS       Hold    DRC   Overflow Area um2 Record
 orchid_shard place -161.6  -8,320    13.9    --    --       9,881    Shard placement on the first RTL
 orchid_shard place -2.0    -3.8      --      --    --       --       Shard placement on the first RTL
 orchid_shard place +0.8    0         13.8    --    0        9,869    Shard placement on the first RTL
+orchid_shard place +2.5    0         13.8    --    --       9,869    Shard placement on the first RTL
 orchid_top   place +11.2   0         14.6    --    --       83,570   Top placement around the shard views
 orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
 orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
+orchid_top   place +6.5    0         14.2    --    --       83,569   Top placement around the shard views
 ============ ===== ======= ========= ======= ===== ======== ======== =====================================

@@ -42,9 +42,11 @@ repair_design only                      157.0 x 112.1  58%         -28.4    -139
 repair_timing in flow mode, SDFH fixed  157.0 x 112.1  58%         -161.6   -8,320   -161.6
 SDFH sized, setup repaired in func      157.0 x 112.1  58%         -2.0     -3.8     -615.8
 outline from the placed area            165.6 x 118.3  52.0%       +0.8     0        -553.6
+second repair after legalization        165.6 x 118.3  52.0%       +2.5     0        -553.6
 ======================================= ============== =========== ======== ======== ==========
 
-The shift and mbist modes follow func, with 3,183 ps and 0.8 ps to spare in the last run.
+The shift and mbist modes follow func, with 3,183 ps and 2.5 ps to spare in the last run.
+The worst path of the last run runs from ``u_state.factor_volumes_q[52]`` through a Booth row of decay multiplier 2 to ``partial1_q[27]``, 26 cells deep. Its first three cells, the operand register and a buffer and an inverter that fan it out to the Booth selects, take 313 ps of the 1,099.
 A global route of the last placement, run only for this record, reported no overflow (19.7% of the M2 to M6 resources used).
 
 Not checked

@@ -2,7 +2,7 @@ Top placement around the shard views
 ====================================
 
 The first top runs placed the column logic around four copies of the placed shard's views.
-They settled how the views clock the shard and left one output 1.8 ps short.
+They settled how the views clock the shard and how setup is repaired after legalization.
 
 Cause
 -----
@@ -29,12 +29,14 @@ With the views fixed, one path was left short, from ``u_ingress.ready_q`` to ``e
                               -1.8   slack (VIOLATED)
 
 Global placement put the register at x = 225 um, next to the ingress FIFO that drives it, 225 um from its pin.
+Repair had met the path at +9.6 ps, and legalizing its repeaters lost 11.4 ps.
 
 Fix
 ---
 
 - The views are written over a provisional clock tree of LVT buffers on M5 wire, built for the views alone (271 to 466 ps of insertion at SS). The clock tree stage will replace it.
-- Fences at the channel mouths were tried for the ingress registers and left out, as below. The 1.8 ps is left to the clock tree stage, where the register's clock arrival and repair decide it.
+- Fences at the channel mouths were tried for the ingress registers and left out, as below.
+- Setup is now repaired once more after legalization, and the few cells it changes are legalized again. The shard gained 1.7 ps from the same step.
 
 Figures
 -------
@@ -47,6 +49,7 @@ views over the provisional tree           none             -1.8      159,883
 all 127 capture registers                 28 um of channel  --        --
 the same                                  14 um of channel  --        --
 valid and ready registers only            6 um of channel  +6.4      209,279
+second repair after legalization          none             +6.5      --
 ========================================= ================ ========= ===========
 
 - The 28 um fence stopped global placement on divergence (GPL-0307).
