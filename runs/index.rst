@@ -15,5 +15,5 @@ orchid_shard place +2.5    0         13.8    --    --       9,869    Shard place
 orchid_top   place +11.2   0         14.6    --    --       83,570   Top placement around the shard views
 orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
 orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
-orchid_top   place +6.5    0         14.2    --    --       83,569   Top placement around the shard views
+orchid_top   place +6.5    0         14.2    --    0        83,569   Top placement around the shard views
 ============ ===== ======= ========= ======= ===== ======== ======== =====================================
