@@ -30,6 +30,48 @@ def output_net(iterm):
     return net
 
 
+def is_tie(inst):
+    return inst.getMaster().getName().startswith("TIE")
+
+
+def drivers(net):
+    return [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+
+
+def remove_ties(net):
+    """Destroy a tie net and its tie cells once nothing but the ties is left on it."""
+    ties = [iterm.getInst() for iterm in net.getITerms() if is_tie(iterm.getInst())]
+    if len(net.getITerms()) == len(ties) and not net.getBTerms():
+        for tie in ties:
+            odb.dbInst.destroy(tie)
+        odb.dbNet.destroy(net)
+
+
+def end_chain(name, net):
+    """Drive scan_out from the chain's last net in place of its tie."""
+    # Synthesis buffers the tied port, so the buffer is kept and only its input
+    # moves. A buffer left on a dead net is written under the port's name, which
+    # gives the port a second driver in the netlist.
+    scan_out, port_side = port_net(name)
+    sources = drivers(port_side)
+    if len(sources) != 1:
+        raise SystemExit(f"{name} has {len(sources)} drivers")
+    driver = sources[0].getInst()
+    if is_tie(driver):
+        scan_out.disconnect()
+        scan_out.connect(net)
+        remove_ties(port_side)
+        return
+    inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+    tied = inputs[0].getNet() if len(inputs) == 1 else None
+    if (not driver.getMaster().getName().startswith("BUF") or tied is None
+            or not all(is_tie(iterm.getInst()) for iterm in drivers(tied))):
+        raise SystemExit(f"{name} is driven by {driver.getName()}, not a tied buffer")
+    inputs[0].disconnect()
+    inputs[0].connect(net)
+    remove_ties(tied)
+
+
 # ORDER
 # Flops are taken along a serpentine of horizontal bands eight rows high, and
 # the path is cut into equal chains, so each chain covers a band of the block.
@@ -59,15 +101,7 @@ for chain, index in enumerate(chain_ports):
         flop.findITerm("SI").connect(net)
         net = output_net(flop.findITerm("QN"))
 
-    scan_out, tied_net = port_net(f"scan_out[{index}]")
-    scan_out.disconnect()
-    scan_out.connect(net)
-    tie_cells = [iterm.getInst() for iterm in tied_net.getITerms()
-                 if iterm.getInst().getMaster().getName().startswith("TIE")]
-    if len(tied_net.getITerms()) == len(tie_cells) and not tied_net.getBTerms():
-        for tie_cell in tie_cells:
-            odb.dbInst.destroy(tie_cell)
-        odb.dbNet.destroy(tied_net)
+    end_chain(f"scan_out[{index}]", net)
     print(f"chain {index}: {len(members)} flops, scan_in[{index}] to scan_out[{index}]")
 
 stage.save("5_2_stitch")
