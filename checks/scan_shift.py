@@ -57,6 +57,8 @@ class Chain:
         self.end = None
         self.flops = []
         self.blocks = []
+        self.own = 0
+        self.after_blocks = 0
         self.inverted = 0
         self.problems = []
 
@@ -123,6 +125,8 @@ class Tracer:
                     chain.problems.append(f"{prefix}{start} loops at {inst}")
                     return chain
                 chain.flops.append(prefix + inst)
+                chain.own += 1
+                chain.after_blocks += bool(chain.blocks)
                 output = "QN" if ("QN" in self.library[nets.cell(inst)].directions) else "Q"
                 chain.inverted ^= output == "QN"
             else:
@@ -151,7 +155,8 @@ class Tracer:
 
 
 def expected_block(level, index):
-    """The shard copy and its chain that a top chain passes through, if any."""
+    """The shard copy and its chain that a top chain passes through, if any. The top's
+    flops on such a chain all come ahead of the copy."""
     if level == "orchid_top" and index >= 4:
         return SHARDS[(index - 4) // 4], (index - 4) % 4
     return None
@@ -306,6 +311,8 @@ def check():
         through = [(inst, int(pin[8:-1])) for inst, pin, _ in chain.blocks]
         if wanted and through != [wanted]:
             problems[index].append(f"passes through {through or 'no shard'}, not {wanted[0]} chain {wanted[1]}")
+        if wanted and chain.after_blocks:
+            problems[index].append(f"{chain.after_blocks} top flops after {wanted[0]}")
         if not wanted and through:
             problems[index].append(f"passes through {through}")
         for inst, pin, end in chain.blocks:
@@ -335,7 +342,11 @@ def check():
         links = "inverting" if traced[index].inverted else "non-inverting"
         verdict = "fail" if problems[index] else "pass"
         passed += not problems[index]
-        print(f"{verdict}: chain {index}: {length} flops, {links} overall")
+        shares = ""
+        if traced[index].blocks:
+            inside = ", ".join(inst for inst, _, _ in traced[index].blocks)
+            shares = f" ({traced[index].own} of the top, {length - traced[index].own} in {inside})"
+        print(f"{verdict}: chain {index}: {length} flops{shares}, {links} overall")
         for problem in problems[index][:6]:
             print(f"  {problem}")
     print(f"scan flops: {len(every_flop)}, on no chain: {missed}, on two chains: {twice}")

@@ -13,6 +13,7 @@ TARGETS = {
         "pin_layers": {"M6"},
         "supply_layers": {"M1", "M2", "M5", "M6"},
         "chains": 4,
+        "segments": 0,
         "chain_limit": 1500,
         # pin edge of each macro column, from the west
         "macro_facing": {"order_outer": "E", "order_inner": "W", "state_outer": "E", "state_inner": "W"},
@@ -24,6 +25,7 @@ TARGETS = {
         "pin_layers": {"M4", "M5", "M6"},
         "supply_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "chains": 4,
+        "segments": 16,
         "chain_limit": 1500,
         "max_channel": 10.0,
         "shard_orientation": {"NW": "R0", "SW": "MX", "NE": "MY", "SE": "R180"},
@@ -186,7 +188,8 @@ def is_buffer(inst):
 
 
 def next_scan_inputs(net):
-    """Scan inputs and output ports that a net reaches through buffers and inverters."""
+    """Scan inputs, shard scan inputs and output ports that a net reaches through
+    buffers and inverters. Flops come back as instances, and the others as names."""
     found, nets, seen = [], [net], set()
     while nets:
         net = nets.pop()
@@ -195,84 +198,90 @@ def next_scan_inputs(net):
         seen.add(net.getId())
         for bterm in net.getBTerms():
             if bterm.getName().startswith("scan_out["):
-                found.append(bterm)
+                found.append(bterm.getName())
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "SI":
+            pin = iterm.getMTerm().getName()
+            if pin == "SI":
                 found.append(inst)
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                found.append(f"{inst.getName()}/{pin}")
             elif is_buffer(inst):
                 nets.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
     return found
 
 
-def reachable_nets(net):
-    """Names of the nets that a net reaches through buffers and inverters."""
-    names, nets = set(), [net]
-    while nets:
-        net = nets.pop()
-        if net is None or net.getName() in names:
-            continue
-        names.add(net.getName())
-        for iterm in net.getITerms():
-            if iterm.isInputSignal() and is_buffer(iterm.getInst()):
-                nets.extend(out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal())
-    return names
-
-
 problems = []
 scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
 on_chains = set()
+
+
+def trace(index, end):
+    """The flops from scan_in[index] to the end that the plan gives the chain."""
+    start = block.findBTerm(f"scan_in[{index}]")
+    net = start.getNet() if start else None
+    members = []
+    while True:
+        reached = next_scan_inputs(net)
+        if len(reached) != 1:
+            problems.append(f"chain {index} splits or ends after {len(members)} flops ({len(reached)} loads)")
+            return members
+        step = reached[0]
+        if isinstance(step, str):
+            if step != end:
+                problems.append(f"chain {index} ends at {step}, not {end}")
+            return members
+        if step.getName() in on_chains:
+            problems.append(f"chain {index} loops at {plain_name(step)}")
+            return members
+        on_chains.add(step.getName())
+        members.append(step)
+        net = step.findITerm("QN").getNet()
+
+
 chain_ports = [int(index) for index in stage.items("$scan_chain_ports")]
 if len(chain_ports) != target["chains"]:
     problems.append(f"the flow stitches {len(chain_ports)} chains, the plan has {target['chains']}")
 limit = min(int(stage.setting("scan_chain_limit")), target["chain_limit"])
 for index in chain_ports:
-    start = block.findBTerm(f"scan_in[{index}]")
-    net = start.getNet() if start else None
-    length = 0
-    while True:
-        reached = next_scan_inputs(net)
-        if len(reached) != 1:
-            problems.append(f"chain {index} splits or ends after {length} flops ({len(reached)} loads)")
-            break
-        step = reached[0]
-        if hasattr(step, "getIoType"):
-            if step.getName() != f"scan_out[{index}]":
-                problems.append(f"chain {index} ends at {step.getName()}")
-            break
-        if step.getName() in on_chains:
-            problems.append(f"chain {index} loops at {plain_name(step)}")
-            break
-        on_chains.add(step.getName())
-        length += 1
-        net = step.findITerm("QN").getNet()
+    length = len(trace(index, f"scan_out[{index}]"))
     if length > limit:
         problems.append(f"chain {index} holds {length} flops, above {limit}")
     print(f"  chain {index}: {length} flops")
-# the shards' own chains, wired through the top by the RTL
-through = 0
-for shard in (m for m in macros if m.getMaster().getName() == "orchid_shard"):
+
+# Chain 4k+4+j runs through a segment of top flops into u_shard<k>/scan_in[j],
+# and from its scan_out[j] straight to the port.
+segments = []
+for shard in sorted((m for m in macros if m.getMaster().getName() == "orchid_shard"), key=plain_name):
     number = int(re.search(r"(\d+)$", shard.getName()).group(1))
     for chain in range(4):
         index = 4 * number + 4 + chain
-        start = block.findBTerm(f"scan_in[{index}]")
-        if start is None:
+        if block.findBTerm(f"scan_in[{index}]") is None:
             problems.append(f"no scan_in[{index}] for {shard.getName()}")
             continue
-        entry = shard.findITerm(f"scan_in[{chain}]")
-        if entry.getNet() is None or entry.getNet().getName() not in reachable_nets(start.getNet()):
-            problems.append(f"scan_in[{index}] does not reach {shard.getName()}/scan_in[{chain}]")
+        segments.append(len(trace(index, f"{shard.getName()}/scan_in[{chain}]")))
         exit_net = shard.findITerm(f"scan_out[{chain}]").getNet()
-        if f"scan_out[{index}]" not in [b.getName() for b in next_scan_inputs(exit_net)]:
-            problems.append(f"{shard.getName()}/scan_out[{chain}] does not reach scan_out[{index}]")
-        through += 1
+        reached = next_scan_inputs(exit_net)
+        if reached != [f"scan_out[{index}]"]:
+            problems.append(f"{shard.getName()}/scan_out[{chain}] does not reach scan_out[{index}] alone")
+        print(f"  chain {index}: {segments[-1]} flops, then {shard.getName()}/scan_in[{chain}]")
+if len(segments) != target["segments"]:
+    problems.append(f"{len(segments)} chains run through the shards, the plan has {target['segments']}")
+if segments and max(segments) - min(segments) > 1:
+    problems.append(f"the segments ahead of the shards hold {min(segments)} to {max(segments)} flops")
+
 left_off = scan_flops - on_chains
 if left_off:
     problems.append(f"{len(left_off)} scan flops on no chain")
-wired = f", {through} shard chains wired through" if through else ""
-verdict(f"{len(chain_ports)} chains of at most {limit} flops hold every scan flop{wired}", problems)
+exclude_parts = stage.items("$scan_exclude")
+excluded = [plain_name(block.findInst(name)) for name in on_chains
+            if any(part in plain_name(block.findInst(name)) for part in exclude_parts)]
+if excluded:
+    problems.append(f"{len(excluded)} flops of synchronizers on the chains, such as {excluded[0]}")
+shares = f" and {len(segments)} segments of {min(segments)} to {max(segments)} ahead of the shards" if segments else ""
+verdict(f"{len(chain_ports)} chains of at most {limit} flops{shares} hold every scan flop", problems)
 
 # ROUTING LAYERS
 problems = []

@@ -59,13 +59,15 @@ set bump_pitch 50.0
 set bump_origin_x 12.5
 
 # SCAN
-# The top's own flops form chains 0 to 3, and the RTL wires the shards' chains
-# through to the other ports.
+# The top's own flops form chains 0 to 3, up to the limit less the margin. The
+# RTL wires the shards' chains through to the other ports, and the top's
+# remaining flops go in short segments ahead of the shards.
 set scan_enable_port scan_en
 set scan_clocks {clk}
 set scan_exclude {_sync.}
 set scan_chain_ports {0 1 2 3}
 set scan_chain_limit 1500
+set scan_chain_margin 50
 
 # PLACEMENT
 set signal_layers {M2 M7}
