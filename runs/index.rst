@@ -16,4 +16,7 @@ orchid_top   place +11.2   0         14.6    --    --       83,570   Top placeme
 orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
 orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
 orchid_top   place +6.5    0         14.2    --    0        83,569   Top placement around the shard views
+orchid_top   place +6.6    0         14.1    --    --       83,569   Top placement with rebalanced chains
 ============ ===== ======= ========= ======= ===== ======== ======== =====================================
+
+The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.
