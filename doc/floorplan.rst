@@ -183,17 +183,24 @@ The top reads the shard through an abstract and a timing model, both written fro
 Scan
 ----
 
-========== ====== ============== ================
-Level      Chains Flops a chain  Limit
-========== ====== ============== ================
-shard      4      747            1,500
-top        4      1,635 to 1,637 1,500
-========== ====== ============== ================
+Chains are stitched after global placement.
+Each shard's 2,988 scan flops are taken along a serpentine of bands eight rows high and cut into four equal chains.
+The top has 6,546 scan flops of its own, which do not fit four chains of 1,500.
+Its chains 0 to 3 are filled to 1,450 along the same serpentine, which leaves a margin of 50 flops for changes of the RTL, and the other 746 go in short segments ahead of the 16 shard chains.
 
-Chains are stitched after global placement along a serpentine of bands eight rows high, and cut into equal lengths.
-Every link inverts, since the scan flop (SDFH) has only QN.
-The top's own flops do not fit four chains of 1,500: 6,546 flops need at least five.
-The floorplan check fails on this, and it needs a change to the chain plan or to the top's register count.
+=============================== ====== ========= =========== ==========
+Chains                          Number Top flops Shard flops Total
+=============================== ====== ========= =========== ==========
+shard, 0 to 3                   4      --        747         747
+top, 0 to 3                     4      1,450     --          1,450
+top, 4 to 13, through a shard   10     47        747         794
+top, 14 to 19, through a shard  6      46        747         793
+=============================== ====== ========= =========== ==========
+
+- The four segments of a shard copy take the top flops nearest the line from their ``scan_in`` pins on the south edge to the copy's scan pins. They lie side by side along that line, each ordered from its port to the copy, and the copy's ``scan_out`` goes straight to its port.
+- The column holds no scan flops in its lowest 83 um, so the first link of every top chain runs 86 to 184 um from its port. The 16 segments take 4,569 um of links in all, 218 to 461 um each. Those of the two south shards are the longest, because their line runs through that empty part of the column.
+- Every link inverts, since the scan flop (SDFH) has only QN.
+- The RTL ties ``scan_out[0]`` to ``scan_out[3]`` low at both levels, and synthesis puts a buffer behind each tie. The stitcher keeps that buffer and moves its input from the tie to the chain, so the port has a single driver.
 
 Checks
 ------
@@ -204,7 +211,8 @@ Checks
 - no cell within the macro halo
 - macro columns in order, with their orientations, pin edges and the north edge, and the four shard copies in their corners with channels of at most 10 um
 - every port on its edge, half and layer
-- every scan flop on exactly one chain from ``scan_in`` to ``scan_out`` of one index, each chain within 1,500 flops
+- every scan flop on exactly one chain, chains 0 to 3 from ``scan_in`` to ``scan_out`` of one index within 1,500 flops, and in the top each chain ``4k+4+j`` through a segment of top flops into ``scan_in[j]`` of ``u_shard<k>`` and from its ``scan_out[j]`` straight to the port, with segments that differ by at most one flop
 - signal layers up to M6 in the shard and M7 in the top, and supply straps only on the layers of the tables above
 
 The channel widths of the column gaps, the halo of the touch SRAMs and the placement density inside the column are not checked.
+The top's database does not see inside a shard, so only the scan shift simulation checks the full length of a chain through a shard.

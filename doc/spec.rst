@@ -254,8 +254,10 @@ Scan
 ----
 
 There are four chains in each shard and four in the top, 20 at the top ports.
-Chains 0 to 3 are the top's own and chains ``4k+4`` to ``4k+7`` are ``u_shard<k>``.
 A chain holds at most 1,500 flops.
+Chains 0 to 3 are the top's own.
+Chains ``4k+4`` to ``4k+7`` pass through ``u_shard<k>`` after a short segment of top registers, because the top's scan flops do not fit four chains of 1,500.
+The top's scan flops that chains 0 to 3 leave over are spread evenly over these 16 segments, and no top register follows a shard on its chain.
 ASAP7's scan flop has only an inverting output, so the stitcher allows for inverting links.
 Synchronizers and the test access port stay off the chains, and no chain ends on a synchronizer's first stage.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.

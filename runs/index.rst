@@ -16,6 +16,7 @@ orchid_top   place +11.2   0         14.6    --    --       83,570   Top placeme
 orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
 orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
 orchid_top   place +6.5    0         14.2    --    0        83,569   Top placement around the shard views
+orchid_top   place +6.5    0         14.2    --    --       83,568   Top placement with rebalanced chains
 orchid_top   place +6.6    0         14.1    --    --       83,569   Top placement with rebalanced chains
 ============ ===== ======= ========= ======= ===== ======== ======== =====================================
 
