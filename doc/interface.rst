@@ -14,27 +14,27 @@ Top ports
 All functional ports are synchronous to the rising edge of ``clk``.
 Test access ports are synchronous to ``tck``.
 
-============== ===== ====== ============================================================
-Port           Width Dir    Function
-============== ===== ====== ============================================================
-clk            1     in     core clock, 850 MHz
-rst_n          1     in     core reset, active low, asserted asynchronously
-evt_valid      1     in     event valid
-evt_ready      1     out    event ready, registered, low in reset
-evt_data       128   in     event, layout below
-alert_valid    1     out    alert valid, low in reset
-alert_ready    1     in     alert ready
-alert_data     64    out    alert, layout below
-tck            1     in     test clock, 50 MHz, asynchronous to ``clk``
-tms            1     in     test mode select
-tdi            1     in     test data in
-tdo            1     out    test data out, changes on the falling edge of ``tck``
-trst_n         1     in     test reset, active low, asynchronous
-scan_en        1     in     scan shift enable
-test_mode      1     in     scan test mode, 0 in functional operation
-scan_in        20    in     scan chain inputs
-scan_out       20    out    scan chain outputs
-============== ===== ====== ============================================================
+=========== ===== === =====================================================
+Port        Width Dir Function
+=========== ===== === =====================================================
+clk         1     in  core clock, 850 MHz
+rst_n       1     in  core reset, active low, asserted asynchronously
+evt_valid   1     in  event valid
+evt_ready   1     out event ready, registered, low in reset
+evt_data    128   in  event, layout below
+alert_valid 1     out alert valid, low in reset
+alert_ready 1     in  alert ready
+alert_data  64    out alert, layout below
+tck         1     in  test clock, 50 MHz, asynchronous to ``clk``
+tms         1     in  test mode select
+tdi         1     in  test data in
+tdo         1     out test data out, changes on the falling edge of ``tck``
+trst_n      1     in  test reset, active low, asynchronous
+scan_en     1     in  scan shift enable
+test_mode   1     in  scan test mode, 0 in functional operation
+scan_in     20    in  scan chain inputs
+scan_out    20    out scan chain outputs
+=========== ===== === =====================================================
 
 A transfer happens on a rising edge of ``clk`` where valid and ready are both 1.
 ``evt_ready`` does not depend on ``evt_valid`` in the same cycle.
@@ -44,43 +44,43 @@ The alert output pops on ``alert_ready`` directly, so the sink can stall and rel
 Event layout
 ------------
 
-========= ==============================================================
-Bits      Field
-========= ==============================================================
-127:125   type: 0 add, 1 cancel, 2 fill, 3 book-top update, 4 configuration, 5 to 7 reserved
-124       side: 0 bid, 1 ask
-123:115   instrument
-114:99    participant
-98:79     order reference
-78:55     price in ticks
-54:35     quantity
-34:3      timestamp in microseconds
-2:0       zero
-========= ==============================================================
+======= ==================================================================================
+Bits    Field
+======= ==================================================================================
+127:125 type: 0 add, 1 cancel, 2 fill, 3 book-top update, 4 configuration, 5 to 7 reserved
+124     side: 0 bid, 1 ask
+123:115 instrument
+114:99  participant
+98:79   order reference
+78:55   price in ticks
+54:35   quantity
+34:3    timestamp in microseconds
+2:0     zero
+======= ==================================================================================
 
 A book-top update (type 3) carries the touch of one instrument in place of the order fields.
 
-========= ==============================================================
-Bits      Field
-========= ==============================================================
-127:125   3
-123:115   instrument
-114:91    best bid price in ticks
-90:67     best ask price in ticks
-66        best bid valid
-65        best ask valid
-34:3      timestamp in microseconds
-========= ==============================================================
+======= =========================
+Bits    Field
+======= =========================
+127:125 3
+123:115 instrument
+114:91  best bid price in ticks
+90:67   best ask price in ticks
+66      best bid valid
+65      best ask valid
+34:3    timestamp in microseconds
+======= =========================
 
 A configuration packet (type 4) writes one 32-bit register.
 
-========= ==============================================================
-Bits      Field
-========= ==============================================================
-127:125   4
-114:107   register address
-106:75    register data
-========= ==============================================================
+======= ================
+Bits    Field
+======= ================
+127:125 4
+114:107 register address
+106:75  register data
+======= ================
 
 Bits not listed for a type are ignored.
 A reserved type (5 to 7) is accepted and discarded, and changes no state.
@@ -89,16 +89,16 @@ Timestamps must not decrease in stream order, and two timestamped events (types 
 Alert layout
 ------------
 
-========= ==============================================================
-Bits      Field
-========= ==============================================================
-63:48     participant of the event that raised the alert
-47:39     instrument of that event
-38        layered side: 0 bid, 1 ask
-37        trigger: 0 a cancel on the layered side, 1 a fill on the other side
-36:32     cancel exponent: index of the highest set bit of the layered side's cancel volume after the update (0 for a volume of 0 or 1)
-31:0      timestamp of that event
-========= ==============================================================
+===== =============================================================================================================================
+Bits  Field
+===== =============================================================================================================================
+63:48 participant of the event that raised the alert
+47:39 instrument of that event
+38    layered side: 0 bid, 1 ask
+37    trigger: 0 a cancel on the layered side, 1 a fill on the other side
+36:32 cancel exponent: index of the highest set bit of the layered side's cancel volume after the update (0 for a volume of 0 or 1)
+31:0  timestamp of that event
+===== =============================================================================================================================
 
 An event raises at most one alert.
 Alerts of events that map to one shard leave in stream order.
@@ -112,15 +112,15 @@ Registers are written only by configuration packets, and take effect for every e
 A write to an address not listed is discarded.
 Every register returns to its reset value on a core reset.
 
-======= ================ ===== ========= =========================================================
-Address Name             Bits  Reset     Function
-======= ================ ===== ========= =========================================================
-0x00    HASH_SEED        31:0  0x00000000 seed of the key hash
-0x01    WEIGHT_SHIFT     4:0   4         distance in ticks that halves an order's weight, as a power of two
-0x02    HALF_LIFE_SHIFT  4:0   20        half-life of the volumes, 2^H us, clamped to 6 to 27
-0x03    FILL_MIN         23:0  1         least fill volume on the other side for a layered side
-0x04    CANCEL_RATIO     7:0   16        least ratio of cancel volume to that fill volume, in sixteenths
-======= ================ ===== ========= =========================================================
+======= =============== ==== ========== ==================================================================
+Address Name            Bits Reset      Function
+======= =============== ==== ========== ==================================================================
+0x00    HASH_SEED       31:0 0x00000000 seed of the key hash
+0x01    WEIGHT_SHIFT    4:0  4          distance in ticks that halves an order's weight, as a power of two
+0x02    HALF_LIFE_SHIFT 4:0  20         half-life of the volumes, 2^H us, clamped to 6 to 27
+0x03    FILL_MIN        23:0 1          least fill volume on the other side for a layered side
+0x04    CANCEL_RATIO    7:0  16         least ratio of cancel volume to that fill volume, in sixteenths
+======= =============== ==== ========== ==================================================================
 
 Bits above a register's width are ignored.
 HALF_LIFE_SHIFT stores the written value, and the decay uses it clamped to the range 6 to 27.
@@ -130,11 +130,11 @@ A core reset is the expected way to start again after a seed change.
 Requests that meet on one resource
 ----------------------------------
 
-=============================================== ==================================================================
+=============================================== =========================================================================
 Requests                                        Outcome
-=============================================== ==================================================================
+=============================================== =========================================================================
 Two events on one key, any spacing              processed in stream order
-Two keys that share one entry (shard and index)  behave as one key: the entry holds the sum of both keys' volumes
+Two keys that share one entry (shard and index) behave as one key: the entry holds the sum of both keys' volumes
 An add and a later cancel or fill on one slot   the later event sees the add
 Two adds on one slot                            the second overwrites the first
 A book-top update and a later add of its        the add is weighted against the new touch
@@ -142,7 +142,7 @@ instrument
 A configuration packet and events around it     events before it use the old value, events after it the new one
 Alerts from different shards in one cycle       leave in round-robin order, which is free at the interface
 A sweep and an event on one entry               the sweep takes its place in stream order at the time step that caused it
-=============================================== ==================================================================
+=============================================== =========================================================================
 
 Core reset
 ----------
@@ -168,32 +168,32 @@ Test access port
 The port follows the IEEE 1149.1 state machine with a 4-bit instruction register.
 The instruction register captures 0b0101 in Capture-IR.
 
-=========== ====== ======= ==============================================================
-Instruction Code   Length  Data register
-=========== ====== ======= ==============================================================
-IDCODE      0x1    32      0x1D5C0001, captured in Capture-DR
-MBIST_CTRL  0x2    1       run bit. Update-DR sets it from the shifted bit
-MBIST_STATUS 0x3   32      captured in Capture-DR, layout below
-BYPASS      0xF    1       captures 0
-=========== ====== ======= ==============================================================
+============ ==== ====== ===============================================
+Instruction  Code Length Data register
+============ ==== ====== ===============================================
+IDCODE       0x1  32     0x1D5C0001, captured in Capture-DR
+MBIST_CTRL   0x2  1      run bit. Update-DR sets it from the shifted bit
+MBIST_STATUS 0x3  32     captured in Capture-DR, layout below
+BYPASS       0xF  1      captures 0
+============ ==== ====== ===============================================
 
 Every other code selects BYPASS.
 MBIST_CTRL captures its own run bit in Capture-DR.
 
 MBIST_STATUS layout:
 
-====== ======================================================================
-Bits   Field
-====== ======================================================================
-0      done: every engine has finished since it was started
-1      busy: some engine is running
-3:2    fail of the top's touch-table macros 0 and 1
-9:4    fail of ``u_shard0`` macros, bits 9:4 as the shard's ``bist_fail[5:0]``
-15:10  fail of ``u_shard1``
-21:16  fail of ``u_shard2``
-27:22  fail of ``u_shard3``
-31:28  zero
-====== ======================================================================
+===== =======================================================================
+Bits  Field
+===== =======================================================================
+0     done: every engine has finished since it was started
+1     busy: some engine is running
+3:2   fail of the top's touch-table macros 0 and 1
+9:4   fail of ``u_shard0`` macros, bits 9:4 as the shard's ``bist_fail[5:0]``
+15:10 fail of ``u_shard1``
+21:16 fail of ``u_shard2``
+27:22 fail of ``u_shard3``
+31:28 zero
+===== =======================================================================
 
 A rising edge of the run bit, seen in the ``clk`` domain, starts every engine at once.
 Fail bits are set before done rises and hold until the next start or core reset.
@@ -205,41 +205,41 @@ Shard ports
 
 Every shard port is synchronous to ``clk``, and every port is registered inside the shard.
 
-============= ===== ====== ============================================================
-Port          Width Dir    Function
-============= ===== ====== ============================================================
-clk           1     in     core clock
-rst_n         1     in     synchronous reset, active low, from the top's reset register
-cmd_valid     1     in     command valid, sent only against a credit
-cmd_data      118   in     command, layout below
-cmd_credit    1     out    one pulse for each command slot freed
-alert_valid   1     out    alert valid, sent only against a credit
-alert_data    64    out    alert, layout as at the top
-alert_credit  1     in     one pulse for each alert buffer entry freed in the top
-bist_run      1     in     level, a rising edge starts the shard's engine
-bist_done     1     out    the engine has finished
-bist_fail     6     out    fail of macros 0 to 5 (order records 0 to 3, keyed state 0 and 1)
-scan_en       1     in     scan shift enable
-test_mode     1     in     scan test mode
-scan_in       4     in     scan chain inputs
-scan_out      4     out    scan chain outputs
-============= ===== ====== ============================================================
+============ ===== === =================================================================
+Port         Width Dir Function
+============ ===== === =================================================================
+clk          1     in  core clock
+rst_n        1     in  synchronous reset, active low, from the top's reset register
+cmd_valid    1     in  command valid, sent only against a credit
+cmd_data     118   in  command, layout below
+cmd_credit   1     out one pulse for each command slot freed
+alert_valid  1     out alert valid, sent only against a credit
+alert_data   64    out alert, layout as at the top
+alert_credit 1     in  one pulse for each alert buffer entry freed in the top
+bist_run     1     in  level, a rising edge starts the shard's engine
+bist_done    1     out the engine has finished
+bist_fail    6     out fail of macros 0 to 5 (order records 0 to 3, keyed state 0 and 1)
+scan_en      1     in  scan shift enable
+test_mode    1     in  scan test mode
+scan_in      4     in  scan chain inputs
+scan_out     4     out scan chain outputs
+============ ===== === =================================================================
 
 Command layout:
 
-========= ==============================================================
-Bits      Field
-========= ==============================================================
-117:115   command: 0 add, 1 cancel, 2 fill, 4 configuration, 5 time tick
-114       side
-113:105   key index
-104:85    order reference
-84:77     weight (add); register address (configuration)
-76:57     quantity
-56:25     timestamp (add, cancel, fill, time tick); register data (configuration)
-24:9      participant
-8:0       instrument
-========= ==============================================================
+======= =======================================================================
+Bits    Field
+======= =======================================================================
+117:115 command: 0 add, 1 cancel, 2 fill, 4 configuration, 5 time tick
+114     side
+113:105 key index
+104:85  order reference
+84:77   weight (add); register address (configuration)
+76:57   quantity
+56:25   timestamp (add, cancel, fill, time tick); register data (configuration)
+24:9    participant
+8:0     instrument
+======= =======================================================================
 
 Credits
 -------

@@ -65,29 +65,29 @@ A record holds valid, side, key index, weight, remaining quantity and tag.
 
 Each event's volume change ``delta`` goes to one of the four volumes of its entry.
 
-========================= =========================== =================================
-Event                     Volume                      ``delta``
-========================= =========================== =================================
-add                       none                        0
-cancel, matched           cancel volume of its side   ``(q * weight) >> 8``
-cancel, unmatched         none                        0
-fill, matched or not      fill volume of its side     quantity of the event
-========================= =========================== =================================
+==================== ========================= =====================
+Event                Volume                    ``delta``
+==================== ========================= =====================
+add                  none                      0
+cancel, matched      cancel volume of its side ``(q * weight) >> 8``
+cancel, unmatched    none                      0
+fill, matched or not fill volume of its side   quantity of the event
+==================== ========================= =====================
 
 Keyed-state entry
 ~~~~~~~~~~~~~~~~~
 
 An entry holds four 24-bit volumes and the 32-bit time of its last update.
 
-========= =================================
-Bits      Field
-========= =================================
-23:0      cancel volume, bid (``C0``)
-47:24     cancel volume, ask (``C1``)
-71:48     fill volume, bid (``F0``)
-95:72     fill volume, ask (``F1``)
-127:96    last-update time
-========= =================================
+====== ===========================
+Bits   Field
+====== ===========================
+23:0   cancel volume, bid (``C0``)
+47:24  cancel volume, ask (``C1``)
+71:48  fill volume, bid (``F0``)
+95:72  fill volume, ask (``F1``)
+127:96 last-update time
+====== ===========================
 
 Decay
 ~~~~~
@@ -140,27 +140,27 @@ Pipeline
 
 Stages are counted in rising edges of ``clk`` after the edge that accepts the event at the port.
 
-===== ================================================ ==================================
-Edge  Register                                         Place
-===== ================================================ ==================================
-0     ingress capture                                  west channel mouth
-1     channel stage                                    west channel, column end
-2     ingress FIFO and parse                           column
-3     touch-table address                              column, beside the touch SRAMs
-4     touch data and distance                          column
-5     weight and key hash                              column
-6     command FIFO of the shard                        column, facing that shard
-7     shard input                                      shard port strip
-8     issue, order-record and keyed-state reads        shard
-9     SRAM data and state bypass                       shard state datapath
-10    elapsed time, decay factor, weighted quantity    shard
-11    decay multiply, first half                       shard
-12    decay multiply, second half                      shard
-13    weighted add and saturation, forwarded and written back   shard
-14    score and alert register                         shard port strip
-15    alert merge                                      column
-16    egress output register                           east channel mouth
-===== ================================================ ==================================
+==== ======================================================= ==============================
+Edge Register                                                Place
+==== ======================================================= ==============================
+0    ingress capture                                         west channel mouth
+1    channel stage                                           west channel, column end
+2    ingress FIFO and parse                                  column
+3    touch-table address                                     column, beside the touch SRAMs
+4    touch data and distance                                 column
+5    weight and key hash                                     column
+6    command FIFO of the shard                               column, facing that shard
+7    shard input                                             shard port strip
+8    issue, order-record and keyed-state reads               shard
+9    SRAM data and state bypass                              shard state datapath
+10   elapsed time, decay factor, weighted quantity           shard
+11   decay multiply, first half                              shard
+12   decay multiply, second half                             shard
+13   weighted add and saturation, forwarded and written back shard
+14   score and alert register                                shard port strip
+15   alert merge                                             column
+16   egress output register                                  east channel mouth
+==== ======================================================= ==============================
 
 The alert is on ``alert_valid`` after edge 16 and is first sampled at edge 17, one cycle inside the 18-cycle limit.
 The key hash may start at edge 3, since participant and instrument are known after parse, and spread over edges 3 to 5.
@@ -205,13 +205,29 @@ Every long wire carries registered signals.
 Memories
 --------
 
-============== ================= ====================== ================================ =========================================
-Memory         Macro             Count                  Entry                            Address
-============== ================= ====================== ================================ =========================================
-touch table    ``fakeram_256x64``  2 in the top          bid 23:0, ask 47:24, bid valid 48, ask valid 49   instrument[7:0], instrument[8] picks the macro
-order records  ``fakeram_256x64``  4 in each shard       tag 9:0, remaining 29:10, weight 37:30, key index 46:38, side 47, valid 48   slot[7:0], slot[9:8] picks the macro
-keyed state    ``fakeram_256x128`` 2 in each shard       as section Keyed-state entry     key index[7:0], key index[8] picks the macro
-============== ================= ====================== ================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Entry
+     - Address
+   * - touch table
+     - ``fakeram_256x64``
+     - 2 in the top
+     - bid 23:0, ask 47:24, bid valid 48, ask valid 49
+     - instrument[7:0], instrument[8] picks the macro
+   * - order records
+     - ``fakeram_256x64``
+     - 4 in each shard
+     - tag 9:0, remaining 29:10, weight 37:30, key index 46:38, side 47, valid 48
+     - slot[7:0], slot[9:8] picks the macro
+   * - keyed state
+     - ``fakeram_256x128``
+     - 2 in each shard
+     - as section Keyed-state entry
+     - key index[7:0], key index[8] picks the macro
 
 Bits above those listed are written as zero.
 Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``) that holds the BIST multiplexer and, in test mode, a read bypass from a register that captures the write data, so scan capture never sees the macro's output.
@@ -265,12 +281,12 @@ Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enabl
 Clocks and modes
 ----------------
 
-===== ======== ========================== ========= =========
-Clock Port     func                       shift     mbist
-===== ======== ========================== ========= =========
-clk   clk      1176 ps                    10 ns     1176 ps
-tck   tck      20 ns, asynchronous to clk 20 ns     20 ns
-===== ======== ========================== ========= =========
+===== ==== ========================== ===== =======
+Clock Port func                       shift mbist
+===== ==== ========================== ===== =======
+clk   clk  1176 ps                    10 ns 1176 ps
+tck   tck  20 ns, asynchronous to clk 20 ns 20 ns
+===== ==== ========================== ===== =======
 
 - ``func`` holds ``test_mode`` and ``scan_en`` at 0.
 - ``shift`` holds ``test_mode`` at 1 and times ``scan_en`` as an input on the 10 ns clock, so the scan-enable tree is checked.

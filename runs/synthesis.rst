@@ -7,14 +7,14 @@ We synthesized the shard at 2 and at 4 with the flow's own script (``make synth 
 Figures
 -------
 
-============================ =========== =========== ======================
-Figure                       DECAY_MULS 4 DECAY_MULS 2 Limit
-============================ =========== =========== ======================
-Shard cells after synthesis  31,514      23,826      planned 24,000
-Shard flops                  2,988       2,634
-Hot-key run, 1,000 events    2,961       5,902       3,000 cycles
-Alert latency                17          18          18 edges
-============================ =========== =========== ======================
+=========================== ============ ========== ==============
+Figure                      DECAY_MULS 4 DECAY_MULS 2 Limit
+=========================== ============ ========== ==============
+Shard cells after synthesis 31,514       23,826     planned 24,000
+Shard flops                 2,988        2,634
+Hot-key run, 1,000 events   2,961        5,902      3,000 cycles
+Alert latency               17           18         18 edges
+=========================== ============ ========== ==============
 
 The top's own logic is 16,608 cells at synthesis, with the shards as blocks.
 Each multiplier costs about 2,000 cells, so 2 comes nearest the planned 24,000 cells.
