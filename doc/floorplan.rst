@@ -34,7 +34,7 @@ Macro columns
 
 The master is the north-west copy, so the channel is to its south and the column to its east.
 Macros hang from the north edge, away from the channel, in four columns from the outer (west) edge inward.
-Every column is 84 um tall, which leaves a 32.1 um band on the channel side for the clock root and the connections between the strips.
+Every column is 84 um tall, or 84.1 um for a stack of two, which leaves a 32 um band on the channel side for the clock root and the connections between the strips.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,9 @@ Every column is 84 um tall, which leaves a 32.1 um band on the channel side for 
      - port strip, 27.6 um
 
 - The second order stack and the first keyed-state macro stand back to back, 1 um apart, so that no row is left between them. A row strip under 14 um beside a macro would get no tap.
-- The fakeram pins are all on one vertical edge, on M4. Every macro origin is put on the M4 track pitch, so its pins are on track. ``place_macro`` would also round to rows and push the top edge past the core, so the flow places them exactly.
+- The fakeram pins are all on one vertical edge, on M4. Every macro is lowered until the centres of its pins lie on M4 tracks, since pins a quarter pitch off track could not be reached without breaking the rect-only and spacing rules. ``place_macro`` would also round to rows and push the top edge past the core, so the flow places them exactly.
 - A 2 um halo around every macro has no rows.
+- The two macros of a stack stand 0.096 um (two M4 pitches) apart. Abutted, the lowest pin of the upper macro lies within the 72 nm wide-metal spacing of the lower one's obstruction, which the router could not clear.
 - The datapath strip carries the four decay multipliers and the 128-bit bypass. It fills its 48 um and spills into the channel band, while the order strip is half used and the port strip holds its FIFOs next to the ports.
 
 Ports

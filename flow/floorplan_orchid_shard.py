@@ -9,6 +9,16 @@ pin_grid = block.findTrackGrid(stage.tech.getDB().getTech().findLayer("M4"))
 track_origin = pin_grid.getGridY()[0]
 track_pitch = pin_grid.getGridY()[1] - track_origin
 
+
+def pin_centre(master):
+    """Height of the centre of the master's first signal pin above its origin."""
+    for mterm in master.getMTerms():
+        if mterm.getSigType() == "SIGNAL":
+            box = mterm.getMPins()[0].getGeometry()[0]
+            return (box.yMin() + box.yMax()) // 2
+    raise SystemExit(f"{master.getName()} has no signal pin")
+
+
 # MACRO COLUMNS
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 placed = set()
@@ -25,17 +35,19 @@ for column in stage.items("$macro_columns"):
             raise SystemExit(f"column {column}: {pattern} matches {len(found)} macros")
         inst = found[0]
         master = inst.getMaster()
-        # The macro pins lie on M4 tracks when the origin is on the M4 pitch.
+        # The macro is lowered until the centres of its pins lie on M4 tracks. A
+        # quarter pitch off track, pin access broke the rect-only and spacing
+        # rules at every SRAM in detailed routing.
         # place_macro would snap to rows as well and push the top past the edge.
         bottom = top - master.getHeight()
-        bottom -= (bottom - track_origin) % track_pitch
+        bottom -= (bottom + pin_centre(master) - track_origin) % track_pitch
         stage.tcl(f"place_macro -macro_name {{{inst.getName()}}} -orientation {orientation}"
                   f" -location {{{x / stage.dbu} {bottom / stage.dbu}}} -exact")
         box = inst.getBBox()
         print(f"{column}: {inst.getName()} {orientation} at"
               f" {box.xMin() / stage.dbu:.3f} {box.yMin() / stage.dbu:.3f}")
         placed.add(inst.getName())
-        top = box.yMin()
+        top = box.yMin() - stage.dbu_of(stage.number("macro_gap"))
         width = max(width, master.getWidth())
     x += width
 

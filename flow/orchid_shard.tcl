@@ -21,6 +21,10 @@ set macro_column(state_outer) {MY 1.0 {u_state_ram0.}}
 set macro_column(state_inner) {R0 48.0 {u_state_ram1.}}
 set macro_halo 2.0
 
+# Stacked macros stand two M4 pitches apart. Abutted, the lowest pin of the upper
+# macro lies within the wide-metal spacing (72 nm) of the lower one's obstruction.
+set macro_gap 0.096
+
 # Ports from south to north along the column edge, within the span (um)
 set pin_layers {M6}
 set pin_span {3.0 57.0}
