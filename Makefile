@@ -27,6 +27,13 @@ SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef \
   $(foreach corner,SS TT FF,build/orchid_shard/views/orchid_shard_$(corner).lib)
 orchid_top_views := $(SHARD_VIEWS)
 
+# The GDS merges the kit's cell layouts, and at the top the shard's own. The
+# fakeram macros have no layout in the kit and stay empty.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+orchid_top_layouts := build/orchid_shard/6_final.gds
+FINAL_MODES := func shift mbist
+
 # SYNTHESIS
 # ABC maps for the core clock period in ps. The top reads the shard as a block.
 CLOCK_PERIOD_PS := 1176
@@ -43,7 +50,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
 # Run a step with its log in the build folder and show the end of it on failure.
 run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: all synth floorplan pdn scan place shard-views image check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir FORCE
+.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir FORCE
 
 all: place
 
@@ -53,6 +60,10 @@ pdn: build/$(LEVEL)/3_pdn.odb
 scan: build/$(LEVEL)/4_scan.odb
 place: build/$(LEVEL)/5_place_timing.txt
 image: build/$(LEVEL)/5_place.png
+cts: build/$(LEVEL)/6_1_cts.odb
+route: build/$(LEVEL)/6_3_route.odb
+final: build/$(LEVEL)/6_final_timing.txt build/$(LEVEL)/6_final.gds build/$(LEVEL)/6_final.png
+gds: build/$(LEVEL)/6_final.gds
 shard-views: $(SHARD_VIEWS)
 
 # CASES, BENCH AND CI
@@ -182,6 +193,56 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py
 	  $$(OPENROAD) flow/image.tcl)
 	$$(call run,build/$(1)/5_image_klayout.log,klayout -zz -r flow/image.py \
 	  -rd definition=build/$(1)/5_place.def -rd picture=$$@ -rd width=1000)
+
+# CLOCK TREE AND ROUTING
+build/$(1)/6_1_cts.stamp: build/$(1)/5_place.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/cts.tcl
+
+build/$(1)/6_1_cts.odb: build/$(1)/6_1_cts.stamp
+	$$(call run,build/$(1)/6_1_cts.log,$$($(1)_env) $$(OPENROAD) flow/cts.tcl)
+
+build/$(1)/6_2_grt.stamp: build/$(1)/6_1_cts.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/global_route.tcl
+
+build/$(1)/6_2_grt.odb: build/$(1)/6_2_grt.stamp
+	$$(call run,build/$(1)/6_2_grt.log,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl)
+
+build/$(1)/6_3_route.stamp: build/$(1)/6_2_grt.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/detail_route.tcl
+
+build/$(1)/6_3_route.odb: build/$(1)/6_3_route.stamp
+	$$(call run,build/$(1)/6_3_route.log,$$($(1)_env) $$(OPENROAD) flow/detail_route.tcl)
+
+build/$(1)/6_4_eco.stamp: build/$(1)/6_3_route.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco.tcl
+
+build/$(1)/6_4_eco.odb: build/$(1)/6_4_eco.stamp
+	$$(call run,build/$(1)/6_4_eco.log,$$($(1)_env) $$(OPENROAD) flow/eco.tcl)
+
+# FINISH
+# The final stage also writes the DEF, netlist and SPEF of the hand-off.
+build/$(1)/6_final.stamp: build/$(1)/6_4_eco.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/finish.tcl
+
+build/$(1)/6_final.odb: build/$(1)/6_final.stamp
+	$$(call run,build/$(1)/6_final.log,$$($(1)_env) $$(OPENROAD) flow/finish.tcl)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $$($(1)_layouts)
+	$$(call run,build/$(1)/6_gds.log,klayout -zz -r flow/gds.py -rd design=$(1) \
+	  -rd definition=build/$(1)/6_final.def -rd technology_file=$$(KLAYOUT_TECH) \
+	  -rd layouts="$$(CELL_GDS) $$($(1)_layouts)" -rd allow_empty='fakeram_.*' -rd output=$$@)
+
+build/$(1)/6_final_report.stamp: build/$(1)/6_final.odb FORCE
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/final_report.tcl
+
+build/$(1)/6_final_timing.txt: build/$(1)/6_final_report.stamp
+	$$(foreach mode,$$(FINAL_MODES),$$(call run,build/$(1)/6_report_$$(mode).log,$$($(1)_env) \
+	  SIGNOFF_MODE=$$(mode) $$(OPENROAD) flow/final_report.tcl);)
+	@for mode in $$(FINAL_MODES); do head -n 2 build/$(1)/6_final_timing_$$$$mode.txt; done | tee $$@
+
+build/$(1)/6_final.png: build/$(1)/6_final.odb flow/image.py
+	$$(call run,build/$(1)/6_image.log,klayout -zz -r flow/image.py \
+	  -rd definition=build/$(1)/6_final.def -rd picture=$$@ -rd width=1000)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -19,7 +19,14 @@ set ::env(SDC) $views_dir/views.sdc
 set ::clock_tree_built 1
 open_stage $::env(VIEW_STAGE) $corner
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed stage is timed from its extraction.
+set spef $build_dir/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib

@@ -1,0 +1,228 @@
+source flow/corners.tcl
+read_repair_views
+read_db $build_dir/5_place.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM CLOCKS
+# The tree builder would put the SRAMs on a macro tree of their own with the
+# clock gates, clocked well before the registers. They come off the clock here
+# and get a branch of the register tree once it is built. Hardened blocks stay
+# on the tree, which balances them by the insertion delay of their views.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, whose resistance is 19 ohm/um against the
+# platform's 51 for clock nets. Buffers may stand over the macros while the
+# tree is built: with obstruction avoidance the legs around the SRAM columns
+# came out up to 30 ps late, and legalizing moves the buffers no further.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -no_obstruction_aware
+
+# SRAM BRANCH
+# One buffer at the middle of the SRAM clock pins feeds a buffer at each pin. It
+# hangs on the register tree four levels above the leaf nearest that middle,
+# which puts the SRAM clocks within a few ps of the registers' before balancing.
+set sram_tap_levels 4
+set middle_x 0
+set middle_y 0
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set middle_x [expr {$middle_x + [$box xCenter] / [llength $sram_clocks]}]
+  set middle_y [expr {$middle_y + [$box yCenter] / [llength $sram_clocks]}]
+}
+set nearest ""
+set nearest_distance inf
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+}
+set tap [[$nearest findITerm A] getNet]
+for {set level 1} {$level < $sram_tap_levels && [$tap getFirstOutput] ne "NULL"} {incr level} {
+  set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+}
+
+proc add_clock_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set sram_root [add_clock_buffer sram_clock_root BUFx12_ASAP7_75t_L $middle_x $middle_y $tap]
+set index 0
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  $iterm connect [add_clock_buffer sram_clock_$index BUFx8_ASAP7_75t_L \
+    [$box xCenter] [$box yCenter] $sram_root]
+  incr index
+}
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# The tree builder leaves the gated trees and some H-tree legs 20 to 40 ps
+# apart. Walking down from the root, a delay buffer goes in front of every
+# branch whose registers are early on average by more than half a buffer,
+# unless that would push its latest register past the target.
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 18.0
+set delay_tolerance 5.0
+set balance_percentile 0.9
+
+proc tree_children {net} {
+  set nodes {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nodes $inst
+      }
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [list $nodes $sinks]
+}
+
+# A hardened block's registers lie behind its clock pin by the insertion delay
+# of its slow view, taken midway between its earliest and latest register.
+set block_latency [dict create]
+foreach lib [dict get $level_libs SS] {
+  set text [read [set stream [open $lib]]]
+  close $stream
+  regexp {\ycell\s*\(\s*"?(\w+)"?\s*\)} $text - cell_name
+  set latencies [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
+  if {[llength $latencies] == 4} {
+    dict set block_latency $cell_name [expr {([lindex $latencies 1] + [lindex $latencies 3]) / 2}]
+  }
+}
+
+proc sink_arrival {pin} {
+  global block_latency
+  set arrival [get_property $pin arrival_max_rise]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[dict exists $block_latency $cell]} {
+    set arrival [expr {$arrival + [dict get $block_latency $cell]}]
+  }
+  return $arrival
+}
+
+proc branch_arrivals {inst} {
+  set times {}
+  set nets [list [[$inst getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lassign [tree_children $net] nodes sinks
+    foreach pin $sinks {
+      lappend times [sink_arrival $pin]
+    }
+    foreach node $nodes {
+      lappend nets [[$node getFirstOutput] getNet]
+    }
+  }
+  return $times
+}
+
+proc sink_arrivals {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    lappend times [sink_arrival $pin]
+  }
+  return [lsort -real $times]
+}
+
+set arrivals [sink_arrivals]
+set target [lindex $arrivals [expr {int([llength $arrivals] * $balance_percentile)}]]
+puts [format "balance: registers %.1f to %.1f ps, target %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target]
+set delay_count 0
+set level [lindex [tree_children [$block findNet clk]] 0]
+while {[llength $level]} {
+  set next {}
+  foreach node $level {
+    set times [branch_arrivals $node]
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set steps [expr {min(int(floor(($target - $mean) / $delay_step + 0.5)),
+      int(floor(($target + $delay_tolerance - $latest) / $delay_step)))}]
+    set pin [expr {[string match ICG* [[$node getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$node getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      set input [$node findITerm $pin]
+      set net [add_clock_buffer clock_delay_$delay_count $delay_buffer $x $y [$input getNet]]
+      $input disconnect
+      $input connect $net
+      incr delay_count
+    }
+    lappend next {*}[lindex [tree_children [[$node getFirstOutput] getNet]] 0]
+  }
+  global_connect
+  estimate_parasitics -placement
+  set level $next
+}
+puts "balance: $delay_count delay buffers"
+
+# LEGALIZE
+detailed_placement
+estimate_parasitics -placement
+set arrivals [sink_arrivals]
+puts [format "tree: registers and SRAMs %.1f to %.1f ps at SS" [lindex $arrivals 0] [lindex $arrivals end]]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# TIMING REPAIR
+# The SDC is read again now that the tree is built, so that the port budgets
+# count from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners "after the tree"
+
+# Setup is repaired in functional operation, as after placement. Hold is
+# repaired with scan_en free, so that the shift paths are covered as well.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+
+save_stage 6_1_cts

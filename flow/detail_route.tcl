@@ -1,0 +1,26 @@
+source flow/load.tcl
+read_db $build_dir/6_2_grt.odb
+
+# DETAILED ROUTE
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $build_dir/6_3_route_drc.rpt -verbose 1
+
+# CHECKS
+check_antennas
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets are not routed"
+}
+
+save_stage 6_3_route
+
+# The ECO times the routed database from this extraction. It comes after the
+# database is written, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_route.spef

@@ -1,0 +1,42 @@
+source flow/corners.tcl
+open_built_stage 6_1_cts
+
+# ROUTING RESOURCES
+# M2 carries the rails and most pin access, so it gets the largest reduction,
+# which keeps the detailed router out of the crowded lower layers.
+set route_adjustments [dict get {
+  orchid_shard {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
+  orchid_top {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+} $top]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/6_2_congestion.rpt
+
+# REPAIR
+estimate_parasitics -global_routing
+report_corners "after global route"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_repair.rpt
+
+# CHECKS
+# The ASAP7 technology LEF gives no antenna rules, so this finds nothing to repair.
+check_antennas
+check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_corners "after repair"
+
+save_stage 6_2_grt
