@@ -1,23 +1,24 @@
 Runs
 ====
 
-Setup and hold are the worst slacks in ps, in func mode at SS with ideal clocks, and TNS is the total of setup.
-Overflow is from a global route of the placed database, and area counts cells and macros (for the top, the shards too).
+Setup and hold are the worst slacks in ps in func mode, setup at SS and hold at FF, with ideal clocks at placement and the built tree and extracted parasitics after routing. TNS is the total of setup.
+Overflow is from a global route of the placed database, DRC is the router checker's marker count, and area counts cells and macros in um2 (for the top, the shards too).
 A dash is a figure that was not taken.
 
-============ ===== ======= ========= ======= ===== ======== ======== =====================================
-Level        Stage Setup   TNS       Hold    DRC   Overflow Area um2 Record
-============ ===== ======= ========= ======= ===== ======== ======== =====================================
-orchid_shard place -161.6  -8,320    13.9    --    --       9,881    Shard placement on the first RTL
-orchid_shard place -2.0    -3.8      --      --    --       --       Shard placement on the first RTL
-orchid_shard place +0.8    0         13.8    --    0        9,869    Shard placement on the first RTL
-orchid_shard place +2.5    0         13.8    --    --       9,869    Shard placement on the first RTL
-orchid_top   place +11.2   0         14.6    --    --       83,570   Top placement around the shard views
-orchid_top   place -1.8    -1.8      14.2    --    --       83,569   Top placement around the shard views
-orchid_top   place +6.4    0         13.0    --    --       --       Top placement around the shard views
-orchid_top   place +6.5    0         14.2    --    0        83,569   Top placement around the shard views
-orchid_top   place +6.5    0         14.2    --    --       83,568   Top placement with rebalanced chains
-orchid_top   place +6.6    0         14.1    --    --       83,569   Top placement with rebalanced chains
-============ ===== ======= ========= ======= ===== ======== ======== =====================================
+============ ===== ====== ====== ==== ====== ======== ====== ====================================
+Level        Stage Setup  TNS    Hold DRC    Overflow Area   Record
+============ ===== ====== ====== ==== ====== ======== ====== ====================================
+orchid_shard place -161.6 -8,320 13.9 --     --       9,881  Shard placement on the first RTL
+orchid_shard place -2.0   -3.8   --   --     --       --     Shard placement on the first RTL
+orchid_shard place +0.8   0      13.8 --     0        9,869  Shard placement on the first RTL
+orchid_shard place +2.5   0      13.8 --     --       9,869  Shard placement on the first RTL
+orchid_top   place +11.2  0      14.6 --     --       83,570 Top placement around the shard views
+orchid_top   place -1.8   -1.8   14.2 --     --       83,569 Top placement around the shard views
+orchid_top   place +6.4   0      13.0 --     --       --     Top placement around the shard views
+orchid_top   place +6.5   0      14.2 --     0        83,569 Top placement around the shard views
+orchid_top   place +6.5   0      14.2 --     --       83,568 Top placement with rebalanced chains
+orchid_shard route +1.7   0      14.5 20,810 --       10,028 First routed shard
+orchid_top   place +6.6   0      14.1 --     --       83,569 Top placement with rebalanced chains
+============ ===== ====== ====== ==== ====== ======== ====== ====================================
 
 The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** Both levels are placed on their floorplans and meet setup at SS with ideal clocks. The clock tree, routing, GDS and the full sign-off run are still open (see Open items).
+**Status: not signed off.** Both levels are placed on their floorplans and meet setup at SS with ideal clocks. The shard has been routed once, with timing, power and IR drop passing sign-off but 20,810 router markers left (runs/route_shard_first.rst). The top's clock tree and routing, and the whole sign-off runs, are still open.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 |---|---|---|---|---|
 | Core clock, SS, setup | 1176 ps | shard +2.5 ps, top +6.6 ps, placed, ideal clocks | `make place` at each level, runs/placement_shard.rst, runs/placement_top.rst | 381a589 |
 | Scan shift clock | 10 ns | shard +3,183 ps, top +684 ps, placed | same | 381a589 |
-| Hold, 8 ps uncertainty, SS and FF | 0 ps | - (no clock tree yet) | | |
+| Hold, 8 ps uncertainty, SS and FF | 0 ps | first routed shard +14.5 ps at FF; top not routed | runs/route_shard_first.rst | 5c38d17 |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -25,9 +25,9 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Shard utilization | 52% | 52.0% | `make check-targets` | 381a589 |
 | Channels between shards | at most 10 um | 7.97 um | same | 381a589 |
 | SLVT share of cells | at most 35% | shard 24.0%, top 8.2%, whole chip 22.1% | same | 381a589 |
-| Clock skew through the hierarchy | 100 ps | - | | |
-| Clock insertion delay through the hierarchy | 595 ps | - | | |
-| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | - | | |
+| Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
+| Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
+| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | first routed shard 1.57 mV (0.25%) at virus power, 27.4 mW; top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
 
 ## Building
@@ -67,7 +67,8 @@ Closed so far:
 
 Open:
 
-- clock trees, routing, GDS and the hand-off views from a routed shard
+- the shard's router markers (20,810, mostly patches lost before extraction) and 16 slew faults, and its DRC, LVS, gate simulation and equivalence
+- the top's clock tree, routing and GDS
 - the whole sign-off run at both levels, and with it hold, skew, insertion delay, power and IR drop
 - flat timing on extracted parasitics and the IR maps of the hot spots
 - RTL freeze
