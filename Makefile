@@ -19,10 +19,9 @@ MODES := func shift mbist flow
 SDC_orchid_shard ?= constraints/orchid_shard.sdc
 SDC_orchid_top ?= constraints/orchid_top.sdc
 
-# The top takes the shard's abstract and timing views, written from its latest
-# stage. Until the clock tree stage, that is the placed shard over a
-# provisional tree built for the views alone.
-SHARD_VIEW_STAGE := 5_4_view_tree
+# The top takes the shard's abstract and timing views, written from the routed
+# shard and its extraction. CI writes them from the clock tree stage instead.
+SHARD_VIEW_STAGE ?= 6_final
 SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef \
   $(foreach corner,SS TT FF,build/orchid_shard/views/orchid_shard_$(corner).lib)
 orchid_top_views := $(SHARD_VIEWS)
@@ -108,12 +107,6 @@ ci-flow: build/orchid_shard/5_2_stitch.odb build/orchid_shard/5_place.odb
 	@cat build/orchid_shard/ci_constraints.log build/orchid_shard/ci_floorplan.log | grep -E "^(pass|fail|checked)"
 
 # SHARD VIEWS
-build/orchid_shard/5_4_view_tree.stamp: build/orchid_shard/5_place.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_shard_common) flow/view_tree.tcl
-
-build/orchid_shard/5_4_view_tree.odb: build/orchid_shard/5_4_view_tree.stamp
-	$(call run,build/orchid_shard/5_4_view_tree.log,$(orchid_shard_env) $(OPENROAD) flow/view_tree.tcl)
-
 build/orchid_shard/views.stamp: build/orchid_shard/$(SHARD_VIEW_STAGE).odb FORCE
 	@flow/stamp.sh $@ $< $(orchid_shard_common) flow/views.tcl
 

@@ -40,7 +40,8 @@ width = macros[touch[0]].getMaster().getWidth() / stage.dbu
 height = macros[touch[0]].getMaster().getHeight() / stage.dbu
 orientation = stage.setting("touch_orientation")
 place(touch[0], orientation, column_middle - width / 2, channel_middle)
-place(touch[1], orientation, column_middle - width / 2, channel_middle - height)
+place(touch[1], orientation, column_middle - width / 2,
+      channel_middle - height - stage.number("macro_gap"))
 
 unplaced = [name for name in macros if name not in placed]
 if unplaced:

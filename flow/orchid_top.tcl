@@ -37,6 +37,10 @@ set touch_macros {u_touch_ram0. u_touch_ram1.}
 set touch_orientation R0
 set macro_halo 2.0
 
+# The two touch SRAMs stand two M4 pitches apart. Abutted, the lowest pin of the
+# upper one lies within the wide-metal spacing (72 nm) of the lower one's obstruction.
+set macro_gap 0.096
+
 
 # Ingress enters west and alerts leave east, centred on their channels, and
 # test access, clocks and resets come in from the south, under the column.

@@ -64,7 +64,7 @@ step signoff-top signoff_step build/ci/top_function.log signoff/orchid_top.toml 
 step flow make ci-flow
 step early-shard signoff_step build/ci/shard_early.log signoff/orchid_shard.toml \
   --early build/orchid_shard/5_place.odb --out build/ci/shard_early
-step shard-views make shard-views
+step shard-views make shard-views SHARD_VIEW_STAGE=6_1_cts
 step synth-top make synth LEVEL=orchid_top
 step early-top signoff_step build/ci/top_early.log signoff/orchid_top.toml \
   --early build/orchid_top/1_synth.v --out build/ci/top_early
