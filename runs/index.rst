@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold are the worst slacks in ps in func mode, setup at SS and hold at FF, with ideal clocks at placement and the built tree and extracted parasitics after routing. TNS is the total of setup.
+Setup and hold are the worst slacks in ps in func mode, setup at SS and hold at FF, with ideal clocks at placement, the built tree and estimated parasitics at the clock tree and global route, and extracted parasitics after routing. TNS is the total of setup.
 Overflow is from a global route of the placed database, DRC is the router checker's marker count, and area counts cells and macros in um2 (for the top, the shards too).
 A dash is a figure that was not taken.
 
@@ -19,6 +19,9 @@ orchid_top   place +6.5   0      14.2 --     0        83,569 Top placement aroun
 orchid_top   place +6.5   0      14.2 --     --       83,568 Top placement with rebalanced chains
 orchid_shard route +1.7   0      14.5 20,810 --       10,028 First routed shard
 orchid_top   place +6.6   0      14.1 --     --       83,569 Top placement with rebalanced chains
+orchid_shard cts   +2.2   0      6.2  --     --       --     Shard clock tree
+orchid_shard grt   +0.3   0      15.0 --     0        --     Shard routing
+orchid_shard route +2.5   0      13.5 0      0        10,028 Shard routing
 ============ ===== ====== ====== ==== ====== ======== ====== ====================================
 
 The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.
