@@ -36,6 +36,44 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
 # One buffer at the middle of the SRAM clock pins feeds a buffer at each pin. It
 # hangs on the register tree four levels above the leaf nearest that middle,
 # which puts the SRAM clocks within a few ps of the registers' before balancing.
+# Leaves are the buffers that drive registers without a clock gate above them.
+proc tree_children {net} {
+  set nodes {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      # The tree builder's dummy loads are buffers with no output net.
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nodes $inst
+      }
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [list $nodes $sinks]
+}
+
+set leaves {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach node [lindex [tree_children $net] 0] {
+    if {[string match BUF* [[$node getMaster] getName]]} {
+      set output [[$node getFirstOutput] getNet]
+      if {[llength [lindex [tree_children $output] 1]]} {
+        lappend leaves $node
+      }
+      lappend nets $output
+    }
+  }
+}
+
 set sram_tap_levels 4
 set middle_x 0
 set middle_y 0
@@ -46,19 +84,21 @@ foreach iterm $sram_clocks {
 }
 set nearest ""
 set nearest_distance inf
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $inst
-      set nearest_distance $distance
-    }
+foreach inst $leaves {
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+  if {$distance < $nearest_distance} {
+    set nearest $inst
+    set nearest_distance $distance
   }
 }
 set tap [[$nearest findITerm A] getNet]
-for {set level 1} {$level < $sram_tap_levels && [$tap getFirstOutput] ne "NULL"} {incr level} {
-  set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+for {set level 1} {$level < $sram_tap_levels} {incr level} {
+  set driver [$tap getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set tap [[[$driver getInst] findITerm A] getNet]
 }
 
 proc add_clock_buffer {name master x y input} {
@@ -95,27 +135,6 @@ set delay_step 18.0
 set delay_tolerance 5.0
 set balance_percentile 0.9
 
-proc tree_children {net} {
-  set nodes {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nodes $inst
-      }
-    } else {
-      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return [list $nodes $sinks]
-}
-
 # A hardened block's registers lie behind its clock pin by the insertion delay
 # of its slow view, taken midway between its earliest and latest register.
 set block_latency [dict create]
@@ -129,14 +148,20 @@ foreach lib [dict get $level_libs SS] {
   }
 }
 
-proc sink_arrival {pin} {
+proc block_of {pin} {
   global block_latency
-  set arrival [get_property $pin arrival_max_rise]
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[dict exists $block_latency $cell]} {
-    set arrival [expr {$arrival + [dict get $block_latency $cell]}]
+  return [expr {[dict exists $block_latency $cell] ? $cell : ""}]
+}
+
+proc register_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    if {[block_of $pin] eq ""} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
   }
-  return $arrival
+  return $times
 }
 
 proc branch_arrivals {inst} {
@@ -145,9 +170,7 @@ proc branch_arrivals {inst} {
   while {[llength $nets]} {
     set nets [lassign $nets net]
     lassign [tree_children $net] nodes sinks
-    foreach pin $sinks {
-      lappend times [sink_arrival $pin]
-    }
+    lappend times {*}[register_arrivals $sinks]
     foreach node $nodes {
       lappend nets [[$node getFirstOutput] getNet]
     }
@@ -155,21 +178,29 @@ proc branch_arrivals {inst} {
   return $times
 }
 
-proc sink_arrivals {} {
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    lappend times [sink_arrival $pin]
+proc insert_delays {iterm count} {
+  global delay_buffer delay_count
+  set box [$iterm getBBox]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [add_clock_buffer clock_delay_$delay_count $delay_buffer \
+      [$box xCenter] [$box yCenter] [$iterm getNet]]
+    $iterm disconnect
+    $iterm connect $net
+    incr delay_count
   }
-  return [lsort -real $times]
 }
 
-set arrivals [sink_arrivals]
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set arrivals [lsort -real [register_arrivals $clock_pins]]
 set target [lindex $arrivals [expr {int([llength $arrivals] * $balance_percentile)}]]
 puts [format "balance: registers %.1f to %.1f ps, target %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] $target]
 set delay_count 0
 set level [lindex [tree_children [$block findNet clk]] 0]
 while {[llength $level]} {
+  # Every branch of a level is judged before any of them changes, since an
+  # inserted buffer leaves its nets without parasitics until the next estimate.
+  set delays {}
   set next {}
   foreach node $level {
     set times [branch_arrivals $node]
@@ -180,27 +211,57 @@ while {[llength $level]} {
     set latest [tcl::mathfunc::max {*}$times]
     set steps [expr {min(int(floor(($target - $mean) / $delay_step + 0.5)),
       int(floor(($target + $delay_tolerance - $latest) / $delay_step)))}]
-    set pin [expr {[string match ICG* [[$node getMaster] getName]] ? "CLK" : "A"}]
-    lassign [$node getLocation] x y
-    for {set step 0} {$step < $steps} {incr step} {
-      set input [$node findITerm $pin]
-      set net [add_clock_buffer clock_delay_$delay_count $delay_buffer $x $y [$input getNet]]
-      $input disconnect
-      $input connect $net
-      incr delay_count
+    if {$steps > 0} {
+      set pin [expr {[string match ICG* [[$node getMaster] getName]] ? "CLK" : "A"}]
+      lappend delays [$node findITerm $pin] $steps
     }
     lappend next {*}[lindex [tree_children [[$node getFirstOutput] getNet]] 0]
+  }
+  foreach {iterm steps} $delays {
+    insert_delays $iterm $steps
   }
   global_connect
   estimate_parasitics -placement
   set level $next
+}
+
+# Each hardened block gets a chain of its own at its clock pin. A long chain
+# runs slower than the estimate per buffer, so it grows in rounds, each taking
+# two thirds of what is left, until the block's registers are within half a
+# buffer of the target.
+foreach round {1 2 3 4 5 6} {
+  set delays {}
+  foreach pin $clock_pins {
+    set cell [block_of $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set early [expr {$target - [get_property $pin arrival_max_rise] - [dict get $block_latency $cell]}]
+    if {$early > $delay_step / 2} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lappend delays [$inst findITerm [get_property $pin lib_pin_name]] \
+        [expr {max(1, int($early / $delay_step * 2 / 3))}]
+    }
+  }
+  foreach {iterm steps} $delays {
+    insert_delays $iterm $steps
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+foreach pin $clock_pins {
+  set cell [block_of $pin]
+  if {$cell ne ""} {
+    puts [format "balance: %s at %.1f ps, its registers at %.1f ps" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + [dict get $block_latency $cell]}]]
+  }
 }
 puts "balance: $delay_count delay buffers"
 
 # LEGALIZE
 detailed_placement
 estimate_parasitics -placement
-set arrivals [sink_arrivals]
+set arrivals [lsort -real [register_arrivals $clock_pins]]
 puts [format "tree: registers and SRAMs %.1f to %.1f ps at SS" [lindex $arrivals 0] [lindex $arrivals end]]
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
