@@ -8,6 +8,10 @@ set repair_corners {SS FF}
 # 4 to 6 ps worse than the shard alone, and routing moves hold a few ps more.
 set hold_margin 15
 
+# The top's scan links between clock branches took about 7,400 hold buffers,
+# more than the default cap of a fifth of the instances.
+set hold_buffer_percent 40
+
 proc read_repair_views {} {
   global macro_libs level_libs platform_dir repair_corners
   source $platform_dir/liberty_suppressions.tcl

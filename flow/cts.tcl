@@ -32,6 +32,25 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -no_obstruction_aware
 
+# CLOCK PORT
+# A level whose clock pin lies far from the tree's root names a buffer to stand
+# at the pin, which then drives the trunk in place of the pin's own driver.
+if {[info exists clock_port_buffer]} {
+  set port_net [$block findNet clk]
+  set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set root_net [odb::dbNet_create $block clk_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set port_buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clk_port_buffer]
+  $port_buffer setLocation [$pin_box xMin] [$pin_box yMax]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $root_net
+}
+
 # SRAM BRANCH
 # One buffer at the middle of the SRAM clock pins feeds a buffer at each pin. It
 # hangs on the register tree four levels above the leaf nearest that middle,
@@ -280,7 +299,7 @@ report_corners "after the tree"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

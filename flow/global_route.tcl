@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_repair.rpt

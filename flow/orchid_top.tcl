@@ -79,3 +79,7 @@ set clock_layers {M4 M7}
 set layer_adjustment 0.25
 set place_density 0.60
 set max_fanout 24
+
+# CLOCK TREE
+# The clock pin is on the south edge, over 100 um from the tree's root.
+set clock_port_buffer BUFx16f_ASAP7_75t_L
