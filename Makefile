@@ -49,7 +49,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
 # Run a step with its log in the build folder and show the end of it on failure.
 run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir FORCE
+.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir signoff FORCE
 
 all: place
 
@@ -75,6 +75,27 @@ bench:
 
 ci:
 	bash tests/ci.sh
+
+# SIGN-OFF
+# Both levels to GDS, the shard's views, sign-off of the shard and then of the
+# top (which needs the shard's run to have passed), and the project's own
+# checks. Every step runs even when an earlier one fails, and the target fails
+# when any of them did.
+signoff:
+	$(MAKE) final LEVEL=orchid_shard
+	$(MAKE) shard-views
+	$(MAKE) final LEVEL=orchid_top
+	status=0; \
+	signoff run signoff/orchid_shard.toml || status=1; \
+	signoff run signoff/orchid_top.toml || status=1; \
+	python3 checks/scan_shift.py orchid_shard || status=1; \
+	python3 checks/scan_shift.py orchid_top || status=1; \
+	python3 checks/flat_timing.py || status=1; \
+	python3 checks/clock_tree.py || status=1; \
+	openroad -python -exit -no_splash checks/targets.py || status=1; \
+	python3 checks/ir_map.py build/signoff/orchid_shard || status=1; \
+	python3 checks/ir_map.py build/signoff/orchid_top || status=1; \
+	exit $$status
 
 # PROJECT CHECKS
 RUN ?= build/signoff/$(LEVEL)

@@ -41,6 +41,22 @@ def utilization_pct(block):
     return 100.0 * used / (core.dx() * core.dy())
 
 
+def areas_um2(block):
+    """Logic cells, SRAM macros and hardened blocks, in um2, as placed."""
+    um2 = block.getDbUnitsPerMicron() ** 2
+    totals = {"cells": 0, "macros": 0, "blocks": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / um2
+        if master.getName().startswith("fakeram_"):
+            totals["macros"] += area
+        elif master.isBlock():
+            totals["blocks"] += area
+        elif not master.getName().startswith(PHYSICAL_ONLY):
+            totals["cells"] += area
+    return totals
+
+
 def channels(block):
     """Gaps between shard copies that stand one above the other, in um."""
     um = block.getDbUnitsPerMicron()
@@ -93,6 +109,13 @@ def check():
         verdict = "pass" if shares[name] <= SLVT_LIMIT_PCT else "fail"
         passed &= verdict == "pass"
         print(f"{verdict}: SLVT {name}: {slvt} of {cells} cells, {shares[name]:.1f}% (limit {SLVT_LIMIT_PCT:.0f}%)")
+
+    # AREAS
+    # Reported for the record only; the specification sets no bound on them.
+    for level in LEVELS:
+        area = areas_um2(blocks[level])
+        print(f"area {level}: cells {area['cells']:.0f} um2, SRAM macros {area['macros']:.0f} um2,"
+              f" hardened blocks {area['blocks']:.0f} um2")
 
     # SHARD UTILIZATION
     utilization = utilization_pct(blocks["orchid_shard"])

@@ -22,6 +22,7 @@ orchid_top   place +6.6   0      14.1 --     --       83,569 Top placement with 
 orchid_shard cts   +2.2   0      6.2  --     --       --     Shard clock tree
 orchid_shard grt   +0.3   0      15.0 --     0        --     Shard routing
 orchid_shard route +2.5   0      13.5 0      0        10,028 Shard routing
+orchid_shard final +0.4   0      15.0 0      0        10,029 Shard sign-off
 ============ ===== ====== ====== ==== ====== ======== ====== ====================================
 
 The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.
