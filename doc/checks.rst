@@ -123,6 +123,82 @@ The drop is taken against 0.63 V on VDD and against 0 V on VSS.
 
 The drop limit itself is judged by the sign-off command, not here.
 
+Mutants
+-------
+
+Sign-off's mutant check is not one of these scripts, but its survivors are recorded here.
+It builds the bench on the RTL as Yosys reads it and switches on one mutant at a time, in all four copies at once for a shard mutant.
+The bench sees only the top's ports, so a mutant that changes nothing there cannot be caught.
+Our last runs with the default draw gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``orchid_shard``
+     - 29 of 30
+     - 20 of 20, 2 more proved equivalent
+   * - ``orchid_top``
+     - 28 of 30
+     - 20 of 20, 1 more proved equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Number
+     - Outcome
+   * - ``u_state_ram0.bypass_q[79]`` stuck at 1
+     - shard 18
+     - caught by run ``mbist``
+   * - ``u_state.g_decayed[0].u_gate_decayed.enable_latched`` stuck at 1
+     - shard 11, top 4 (in ``u_shard3``)
+     - survives, changes no top port
+   * - ``u_shard1.u_issue.command[0]`` stuck at 0 in the configuration decode
+     - top 3
+     - survives, changes no top port
+
+SRAM bypass register
+~~~~~~~~~~~~~~~~~~~~
+
+In test mode each SRAM wrapper returns a register that captures the write data in place of the macro's output (Orchid-SLD specification, section Memories).
+The bench used to hold ``test_mode`` at 0, so nothing read that register.
+Run ``mbist`` now ends with one more whole March C- run with ``test_mode`` at 1 and ``scan_en`` at 0.
+All macros are then written alike and every read comes from a bypass register, so the run requires the 26 fail bits of MBIST_STATUS to agree.
+In our runs they all stay clear.
+With bit 79 stuck, the first keyed-state macro of every shard fails alone and the run fails.
+
+This run is not one of the timed modes, because ``mbist`` holds ``test_mode`` at 0 and ``shift`` runs the clock at 10 ns.
+The RTL has no delays, so the bench keeps the core clock for it.
+
+Decayed-volume clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its latched enable stuck at 1, the decayed stage of the keyed-state datapath loads in every cycle instead of only behind a valid product.
+Its inputs, the product stage and the multipliers' second half, change only at an edge that also makes the product valid, so it normally reloads the word it already holds.
+
+- The one exception is a core reset that catches an operation entering the product stage. The mutant's decayed stage then takes that operation's fields while the valid flags are cleared.
+- Every reader of the stage is qualified by its valid flag, except the shard's alert data register, which loads in every cycle. The shard's ``alert_data`` can therefore change only while its ``alert_valid`` is low.
+- The top takes a shard's ``alert_data`` only with its ``alert_valid``.
+- With ``scan_en`` at 1 the gate is open in the unmutated design as well.
+
+The mutant therefore changes power and nothing at the top's ports, and we treat it as equivalent.
+Scan capture on the netlist would see it on ``scan_out``, but the RTL ties ``scan_out`` to 0, since the chains are stitched after placement, and the scan check above only shifts.
+We compared every top output at both edges of ``clk`` in all twelve runs, from zeros, ones and random starts, with and without the mutant, and the traces were the same.
+It stays a listed survivor.
+
+Tick taken as a configuration write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This survivor is drawn only at the top level.
+With bit 0 of the command stuck at 0 in the configuration decode of ``u_shard1``'s issue stage, a time tick is also taken as a configuration write.
+The top builds every tick with zero in the register-address field, bits 84:77, and the shard holds no register at 0x00, so the write is discarded.
+The tick pops the command as before.
+The same trace comparison showed no change at the top's ports, and no run of the top can send a tick with another address, so the mutant is equivalent at this level.
+It stays a listed survivor.
+
 Not yet run
 -----------
 

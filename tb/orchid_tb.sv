@@ -606,6 +606,18 @@ module orchid_tb;
     $display("MBIST done, status %h", status);
   endtask
 
+  // In test mode every wrapper returns its bypass register, which captures the write data, in
+  // place of the macro's output. All macros are written alike, so their fail bits must agree.
+  task automatic finish_mbist_bypassed();
+    logic [31:0] status;
+    poll_status(0, status);
+    if (status[1] !== 1'b0 || (status[27:2] !== 26'h0 && status[27:2] !== '1)) begin
+      fail($sformatf("MBIST in test mode finished with status %h, fail bits %h", status,
+                     status[27:2]));
+    end
+    $display("MBIST in test mode done, status %h", status);
+  endtask
+
   // RUNS
   task automatic run_stream(input int mode);
     int next;
@@ -768,6 +780,12 @@ module orchid_tb;
       fail($sformatf("alert latency %0d after a reset that ended as the run bit rose", max_latency));
     end
     read_run(1'b1);
+
+    // whole run in test mode
+    test_mode = 1'b1;
+    start_mbist();
+    finish_mbist_bypassed();
+    test_mode = 1'b0;
   endtask
 
   // MAIN
