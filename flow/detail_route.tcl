@@ -3,7 +3,9 @@ read_db $build_dir/6_2_grt.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/6_3_route_drc.rpt -verbose 1
+# The markers are written every four iterations, so that a run that does not
+# converge can be read before it ends.
+detailed_route -output_drc $build_dir/6_3_route_drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # CHECKS
 check_antennas

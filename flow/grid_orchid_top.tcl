@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SHARD GRID
-define_pdn_grid -name shard -voltage_domains CORE -macro -cells orchid_shard
+define_pdn_grid -name shard -voltage_domains CORE -macro -cells orchid_shard -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
