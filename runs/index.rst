@@ -23,6 +23,8 @@ orchid_shard cts   +2.2   0      6.2  --     --       --     Shard clock tree
 orchid_shard grt   +0.3   0      15.0 --     0        --     Shard routing
 orchid_shard route +2.5   0      13.5 0      0        10,028 Shard routing
 orchid_shard final +0.4   0      15.0 0      0        10,029 Shard sign-off
+orchid_top   grt   +3.3   0      12.9 --     0        --     Top routing
+orchid_top   route --     --     --   0      0        --     Top routing
 ============ ===== ====== ====== ==== ====== ======== ====== ====================================
 
 The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.

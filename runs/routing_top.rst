@@ -1,0 +1,41 @@
+Top routing
+===========
+
+The top was routed from its clock tree (commit dfec566) through global and detailed routing, 8 threads.
+The first detailed route did not converge, and the second routed clean, but the ECO stage then stopped.
+
+Cause
+-----
+
+The first route held 43 to 54 markers from the 7th to the 21st stubborn iteration and was stopped.
+A probe of the global-routed database found 56 shard pins on M6 with a top M6 strap of the same layer within 0.2 um, all on the east shards (28 on ``u_shard2``, 28 on ``u_shard3``).
+The M6 straps end at the last M5 strap, which in the east gap stood 0.12 um from the shards' west edge:
+
+::
+
+    u_shard2 alert_data[16] M6 244.564 179.84 244.756 179.872 strap 174.12 179.649 244.44 179.937
+
+Fix
+---
+
+- The shard grid at the top has a 1 um halo, so the core's M5 and M6 straps stop 1 um off every shard. No shard pin then has a strap of its own layer within 0.9 um.
+- The router writes its markers every four iterations, so that a run that does not converge can be read before it ends.
+
+Figures
+-------
+
+============================== ============ ============ ========= =========
+Run                            Markers, 4th Router, last Setup SS  Hold FF
+============================== ============ ============ ========= =========
+straps 0.12 um off the shards  --           43 (stopped) --        --
+1 um halo                      6            0 (6th)      +3.3 (gr) +12.9 (gr)
+============================== ============ ============ ========= =========
+
+Setup and hold in the last row are from the global-route stage (estimated parasitics), after repair.
+Global routing left no overflow.
+
+Open
+----
+
+- The ECO stage on the clean route stopped in its detailed route with ``[ERROR DRT-1231] Pin u_ingress.g_row[4].row_q[17]$_DFF_P_/D does not have access point``, after it inserted 432 hold buffers (hold at SS was -24.2 ps on the extraction of the route) and routed 887 nets again. The next step is to destroy the wires of the nets on the pins that lose access too, and run the ECO again.
+- So the top has no final database, GDS or sign-off run yet, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
