@@ -7,7 +7,9 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** Both levels are placed on their floorplans and meet setup at SS with ideal clocks. The shard has been routed once, with timing, power and IR drop passing sign-off but 20,810 router markers left (runs/route_shard_first.rst). The top's clock tree and routing, and the whole sign-off runs, are still open.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commit 8147517). The top is routed with no router marker (runs/routing_top.rst), but its ECO stage stops with DRT-1231, so it has no final database, GDS or sign-off run yet, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
+
+**RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -17,7 +19,8 @@ Figures are from the run and commit named in each row. A dash means that the fig
 |---|---|---|---|---|
 | Core clock, SS, setup | 1176 ps | shard +2.5 ps, top +6.6 ps, placed, ideal clocks | `make place` at each level, runs/placement_shard.rst, runs/placement_top.rst | 381a589 |
 | Scan shift clock | 10 ns | shard +3,183 ps, top +684 ps, placed | same | 381a589 |
-| Hold, 8 ps uncertainty, SS and FF | 0 ps | first routed shard +14.5 ps at FF; top not routed | runs/route_shard_first.rst | 5c38d17 |
+| Core clock, SS, setup, sign-off | 1176 ps | shard +0.35 ps | `signoff run signoff/orchid_shard.toml`, runs/signoff_shard.rst | 8147517 |
+| Hold, 8 ps uncertainty, SS and FF | 0 ps | shard +15.0 ps at FF; top not signed off | same | 8147517 |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -27,7 +30,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | SLVT share of cells | at most 35% | shard 24.0%, top 8.2%, whole chip 22.1% | same | 381a589 |
 | Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
-| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | first routed shard 1.57 mV (0.25%) at virus power, 27.4 mW; top not measured | runs/route_shard_first.rst | 5c38d17 |
+| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW; top not measured | runs/signoff_shard.rst, `make check-ir` | 8147517 |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
 
 ## Building
@@ -41,6 +44,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS at both levels is signed off.
 | `make cases` | regenerates the bench's stimulus and expected alerts from the reference model |
 | `make place LEVEL=orchid_shard` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make shard-views` | the shard's abstract and timing views for the top |
+| `make signoff` | both levels to GDS, sign-off of both, and the project's own checks |
 | `make check-scan`, `check-flat`, `check-targets`, `check-ir` | the project's own checks of what sign-off does not measure (doc/checks.rst) |
 
 Results go to `build/`, which should be a link to a folder outside the checkout.
@@ -64,13 +68,13 @@ Closed so far:
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
 - constraints for the func, shift and mbist modes at both levels, which pass sign-off's early checks
 - synthesis, floorplan, power grid, scan and placement at both levels, meeting setup at SS with ideal clocks
+- the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed with no router marker
+- RTL freeze
 
 Open:
 
-- the shard's router markers (20,810, mostly patches lost before extraction) and 16 slew faults, and its DRC, LVS, gate simulation and equivalence
-- the top's clock tree, routing and GDS
-- the whole sign-off run at both levels, and with it hold, skew, insertion delay, power and IR drop
+- the top's ECO (DRT-1231 in its detailed route), final database and GDS
+- the whole sign-off run of the top, and with it the top's hold, skew, insertion delay, power and IR drop
 - flat timing on extracted parasitics and the IR maps of the hot spots
-- RTL freeze
 
 Every miss stands in `signoff/pending` with its reason.
