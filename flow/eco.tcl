@@ -59,6 +59,46 @@ if {[llength $changed]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # A new cell beside an old one can take the access points of the old cell's
+  # pins (DRT-1231), so the nets of every cell within 1 um are routed again too.
+  set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+  set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / $bucket_size}]
+    set y [expr {[$box yMin] / $bucket_size}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$x + $dx}],[expr {$y + $dy}]"
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach neighbour [dict get $buckets $key] {
+          set other [$neighbour getBBox]
+          if {[$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach
+              || [$other yMin] > [$box yMax] + $reach || [$other yMax] < [$box yMin] - $reach} {
+            continue
+          }
+          foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+              dict set rerouted [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   puts "eco: [dict size $rerouted] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/6_4_eco_drc.rpt -verbose 1
