@@ -3,6 +3,7 @@ Shard sign-off
 
 The whole sign-off run of the shard, ``signoff run signoff/orchid_shard.toml --record``, on the shard routed with the clock tree of commit d545a0f (``make final LEVEL=orchid_shard``, 8 threads for the routing stages, 4 for the reports).
 It is the first run at this level in which every check passed, and it wrote the shard's row of ``runs/signoff.csv``.
+The ECO of commit c63af18, which routes again the nets of every cell within 1 um of a new one, gave a second run with the same verdicts: setup +1.21 ps at SS, hold +14.7 ps at FF, 27.43 mW, and it renewed the record.
 The routed layout is the picture in ``routing_shard.png``.
 
 Verdicts, as the tool printed them:
