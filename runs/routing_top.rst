@@ -39,3 +39,4 @@ Open
 
 - The ECO stage on the clean route stopped in its detailed route with ``[ERROR DRT-1231] Pin u_ingress.g_row[4].row_q[17]$_DFF_P_/D does not have access point``, after it inserted 432 hold buffers (hold at SS was -24.2 ps on the extraction of the route) and routed 887 nets again. Routing again the nets of every cell within 1 um of a new or resized one (commit c63af18, 11,183 nets) stopped on the same pin, so the kept wires are not the cause. The pin loses every access point once the new cells are legalized beside it. A trial that kept one site free on each side of every new cell in legalization stopped on the same pin too, and was not kept. Whether that flop is itself resized by the ECO (a Vt swap in place, between locked neighbours) has not been checked, and is the next thing to read.
 - So the top has no final database, GDS or sign-off run yet, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
+- The top's stages after the floorplan hash the database and scripts but not the shard's timing views, so a change of the shard's Liberty alone reruns the top's floorplan and, when that database comes out the same, leaves the clock tree and repairs on the older views. A clean `make signoff` is not affected.
