@@ -222,16 +222,23 @@ build/$(1)/6_2_grt.odb: build/$(1)/6_2_grt.stamp
 	$$(call run,build/$(1)/6_2_grt.log,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl)
 
 build/$(1)/6_3_route.stamp: build/$(1)/6_2_grt.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/detail_route.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/detail_route.tcl
 
 build/$(1)/6_3_route.odb: build/$(1)/6_3_route.stamp
 	$$(call run,build/$(1)/6_3_route.log,$$($(1)_env) $$(OPENROAD) flow/detail_route.tcl)
 
+# An ECO whose detailed route stops on a pin without access point (DRT-1231)
+# is routed again from its legalized database by flow/eco_reroute.tcl.
 build/$(1)/6_4_eco.stamp: build/$(1)/6_3_route.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco.tcl flow/eco_reroute.tcl
 
 build/$(1)/6_4_eco.odb: build/$(1)/6_4_eco.stamp
-	$$(call run,build/$(1)/6_4_eco.log,$$($(1)_env) $$(OPENROAD) flow/eco.tcl)
+	@rm -f build/$(1)/6_4_eco_reroute.log build/$(1)/6_4_eco_placed.odb
+	$$($(1)_env) $$(OPENROAD) flow/eco.tcl > build/$(1)/6_4_eco.log 2>&1 || { \
+	  tail -n 40 build/$(1)/6_4_eco.log; \
+	  grep -q '^\[ERROR DRT-1231\]' build/$(1)/6_4_eco.log || { echo "failed, see build/$(1)/6_4_eco.log"; exit 1; }; \
+	  echo "the ECO's detailed route stopped with DRT-1231: routing its database again"; \
+	  $$(call run,build/$(1)/6_4_eco_reroute.log,$$($(1)_env) $$(OPENROAD) flow/eco_reroute.tcl); }
 
 # FINISH
 # The final stage also writes the DEF, netlist and SPEF of the hand-off.

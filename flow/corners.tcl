@@ -6,11 +6,24 @@ set repair_corners {SS FF}
 
 # Hold is repaired with margin, since flat timing of a shard in the top read
 # 4 to 6 ps worse than the shard alone, and routing moves hold a few ps more.
-set hold_margin 15
+# The ECO times the extraction of the route and keeps that margin. Before
+# routing, the top's margin is larger: on the extraction of its first route,
+# hold read 43 ps worse at SS and 26 ps worse at FF than at global route
+# (run record 'Top routing'), where the clock wires were still estimated.
+set eco_hold_margin 15
+set hold_margin [dict get {orchid_shard 15 orchid_top 40} $top]
 
 # The top's scan links between clock branches took about 7,400 hold buffers,
-# more than the default cap of a fifth of the instances.
-set hold_buffer_percent 40
+# more than the default cap of a fifth of the instances, at a margin of 15 ps.
+set hold_buffer_percent [dict get {orchid_shard 40 orchid_top 60} $top]
+
+# Global routing resources, for the route stage and an ECO that routes again.
+# M2 carries the rails and most pin access, so it gets the largest reduction,
+# which keeps the detailed router out of the crowded lower layers.
+set route_adjustments [dict get {
+  orchid_shard {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
+  orchid_top {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+} $top]
 
 proc read_repair_views {} {
   global macro_libs level_libs platform_dir repair_corners
@@ -92,5 +105,32 @@ proc report_clock_arrivals {clock} {
     puts [format "%s clock %s: %d registers, latency %.1f mean, %.1f to %.1f, port registers %+.1f to %+.1f of the mean" \
       $corner $name [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
       [tcl::mathfunc::min {*}$port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
+  }
+}
+
+# A routed stage is extracted once its database is written, since extraction
+# drops the router's patches, and timed on that extraction.
+proc time_extraction {stage title} {
+  global build_dir platform_dir repair_corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+  report_corners $title
+  report_clock_arrivals clk
+}
+
+# Every signal net with two pins or more has a wire.
+proc check_routed {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "$unrouted nets are not routed"
   }
 }

@@ -1,4 +1,4 @@
-source flow/load.tcl
+source flow/corners.tcl
 read_db $build_dir/6_2_grt.odb
 
 # DETAILED ROUTE
@@ -9,16 +9,7 @@ detailed_route -output_drc $build_dir/6_3_route_drc.rpt -drc_report_iter_step 4 
 
 # CHECKS
 check_antennas
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "$unrouted nets are not routed"
-}
+check_routed
 
 save_stage 6_3_route
 

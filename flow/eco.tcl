@@ -18,7 +18,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -101,6 +101,9 @@ if {[llength $changed]} {
   }
   puts "eco: [dict size $rerouted] nets routed again"
   global_route -end_incremental
+  # If the detailed route stops (DRT-1231), flow/eco_reroute.tcl routes this
+  # database again from scratch.
+  save_stage 6_4_eco_placed
   detailed_route -output_drc $build_dir/6_4_eco_drc.rpt -verbose 1
 }
 
@@ -108,11 +111,5 @@ save_stage 6_4_eco
 
 # Extraction drops the router's patches, so it comes after the database is written.
 if {[llength $changed]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/6_4_eco.spef
-  foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/6_4_eco.spef
-  }
-  report_corners "after the ECO"
-  report_clock_arrivals clk
+  time_extraction 6_4_eco "after the ECO"
 }

@@ -2,12 +2,7 @@ source flow/corners.tcl
 open_built_stage 6_1_cts
 
 # ROUTING RESOURCES
-# M2 carries the rails and most pin access, so it gets the largest reduction,
-# which keeps the detailed router out of the crowded lower layers.
-set route_adjustments [dict get {
-  orchid_shard {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
-  orchid_top {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-} $top]
+# The adjustments are set in flow/corners.tcl.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
