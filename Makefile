@@ -141,7 +141,9 @@ build/orchid_shard/views/orchid_shard.lef: build/orchid_shard/views/orchid_shard
 # LEVEL STAGES
 define level_rules
 $(1)_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) SDC=$$(SDC_$(1))
-$(1)_common = flow/platform.tcl flow/$(1).tcl flow/load.tcl $$(SDC_$(1))
+# Every stage of the top hashes the shard's views too, so that a new Liberty
+# alone reruns the top's clock tree and repairs.
+$(1)_common = flow/platform.tcl flow/$(1).tcl flow/load.tcl $$(SDC_$(1)) $$($(1)_views)
 
 $(1)_synth_env = LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(RTL_FILES)" PARAMETERS="$$(PARAMETERS)" \
   BLACKBOXES="$$(BLACKBOXES_$(1))" CLOCK_PERIOD_PS=$$(CLOCK_PERIOD_PS)
@@ -155,7 +157,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	@grep -E "Chip area|cells$$$$" build/$(1)/1_synth_stat.txt | tail -n 2
 
 build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $$($(1)_views) FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_views) $$($(1)_common) flow/floorplan.tcl flow/floorplan_$(1).py flow/stage.py flow/pins.py flow/taps.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/floorplan.tcl flow/floorplan_$(1).py flow/stage.py flow/pins.py flow/taps.tcl
 
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	$$(call run,build/$(1)/2_1_floorplan.log,$$($(1)_env) $$(OPENROAD) flow/floorplan.tcl)
