@@ -6,16 +6,14 @@ set repair_corners {SS FF}
 
 # Hold is repaired with margin, since flat timing of a shard in the top read
 # 4 to 6 ps worse than the shard alone, and routing moves hold a few ps more.
-# The ECO times the extraction of the route and keeps that margin. Before
-# routing, the top's margin is larger: on the extraction of its first route,
-# hold read 43 ps worse at SS and 26 ps worse at FF than at global route
-# (run record 'Top routing'), where the clock wires were still estimated.
-set eco_hold_margin 15
-set hold_margin [dict get {orchid_shard 15 orchid_top 40} $top]
+# A margin of 40 ps at the top's clock tree, to cover what its first route
+# lost against global route, took over 16,384 hold buffers (run record 'Top
+# routing'), so the ECO on the routed database repairs the rest.
+set hold_margin 15
 
 # The top's scan links between clock branches took about 7,400 hold buffers,
-# more than the default cap of a fifth of the instances, at a margin of 15 ps.
-set hold_buffer_percent [dict get {orchid_shard 40 orchid_top 60} $top]
+# more than the default cap of a fifth of the instances.
+set hold_buffer_percent 40
 
 # Global routing resources, for the route stage and an ECO that routes again.
 # M2 carries the rails and most pin access, so it gets the largest reduction,
