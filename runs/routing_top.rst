@@ -39,4 +39,19 @@ Open
 
 - The ECO stage on the clean route stopped in its detailed route with ``[ERROR DRT-1231] Pin u_ingress.g_row[4].row_q[17]$_DFF_P_/D does not have access point``, after it inserted 432 hold buffers (hold at SS was -24.2 ps on the extraction of the route) and routed 887 nets again. Routing again the nets of every cell within 1 um of a new or resized one (commit c63af18, 11,183 nets) stopped on the same pin, so the kept wires are not the cause. The pin loses every access point once the new cells are legalized beside it. A trial that kept one site free on each side of every new cell in legalization stopped on the same pin too, and was not kept. Whether that flop is itself resized by the ECO (a Vt swap in place, between locked neighbours) has not been checked, and is the next thing to read.
 - So the top has no final database, GDS or sign-off run yet, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
-- The top's stages after the floorplan hash the database and scripts but not the shard's timing views, so a change of the shard's Liberty alone reruns the top's floorplan and, when that database comes out the same, leaves the clock tree and repairs on the older views. A clean `make signoff` is not affected.
+- Until commit c9c67b1 the top's stages after the floorplan hashed the database and scripts but not the shard's timing views, so a change of the shard's Liberty alone could leave the clock tree and repairs on older views. Since that commit every stage of the top hashes the views.
+
+Hold margin before routing and the ECO's second route
+----------------------------------------------------
+
+Hold on the extraction of the route above read 43 ps worse at SS and 26 ps worse at FF than at global route. A trial (commit 845ca98) gave the top 40 ps of hold margin at the clock tree and global route, and kept 15 ps for the ECO. The clock tree stage then stopped:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 16384 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Before that repair, hold after the tree was -71.1 ps at SS and -40.0 ps at FF with that margin counted in. The margin went back to 15 ps (commit 874898c), and the ECO on the routed database repairs what routing loses.
+
+The ECO stage (commit 845ca98) now saves its legalized database before its detailed route. If that route stops with DRT-1231, flow/eco_reroute.tcl takes the saved database, removes every signal wire and routes it again from a full global route with the route stage's resources.
