@@ -52,6 +52,6 @@ Hold on the extraction of the route above read 43 ps worse at SS and 26 ps worse
     [INFO RSZ-0032] Inserted 16384 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
 
-Before that repair, hold after the tree was -71.1 ps at SS and -40.0 ps at FF with that margin counted in. The margin went back to 15 ps (commit 874898c), and the ECO on the routed database repairs what routing loses.
+Before that repair, hold after the tree was -71.1 ps at SS and -40.0 ps at FF. The margin went back to 15 ps (commit 874898c), and the ECO on the routed database repairs what routing loses.
 
 The ECO stage (commit 845ca98) now saves its legalized database before its detailed route. If that route stops with DRT-1231, flow/eco_reroute.tcl takes the saved database, removes every signal wire and routes it again from a full global route with the route stage's resources.
