@@ -5,26 +5,29 @@ Setup and hold are the worst slacks in ps in func mode, setup at SS and hold at 
 Overflow is from a global route of the placed database, DRC is the router checker's marker count, and area counts cells and macros in um2 (for the top, the shards too).
 A dash is a figure that was not taken.
 
-============ ===== ====== ====== ==== ====== ======== ====== ====================================
-Level        Stage Setup  TNS    Hold DRC    Overflow Area   Record
-============ ===== ====== ====== ==== ====== ======== ====== ====================================
-orchid_shard place -161.6 -8,320 13.9 --     --       9,881  Shard placement on the first RTL
-orchid_shard place -2.0   -3.8   --   --     --       --     Shard placement on the first RTL
-orchid_shard place +0.8   0      13.8 --     0        9,869  Shard placement on the first RTL
-orchid_shard place +2.5   0      13.8 --     --       9,869  Shard placement on the first RTL
-orchid_top   place +11.2  0      14.6 --     --       83,570 Top placement around the shard views
-orchid_top   place -1.8   -1.8   14.2 --     --       83,569 Top placement around the shard views
-orchid_top   place +6.4   0      13.0 --     --       --     Top placement around the shard views
-orchid_top   place +6.5   0      14.2 --     0        83,569 Top placement around the shard views
-orchid_top   place +6.5   0      14.2 --     --       83,568 Top placement with rebalanced chains
-orchid_shard route +1.7   0      14.5 20,810 --       10,028 First routed shard
-orchid_top   place +6.6   0      14.1 --     --       83,569 Top placement with rebalanced chains
-orchid_shard cts   +2.2   0      6.2  --     --       --     Shard clock tree
-orchid_shard grt   +0.3   0      15.0 --     0        --     Shard routing
-orchid_shard route +2.5   0      13.5 0      0        10,028 Shard routing
-orchid_shard final +0.4   0      15.0 0      0        10,029 Shard sign-off
-orchid_top   grt   +3.3   0      12.9 --     0        --     Top routing
-orchid_top   route --     --     --   0      0        --     Top routing
-============ ===== ====== ====== ==== ====== ======== ====== ====================================
+============ ===== ====== ====== ===== ====== ======== ====== ====================================
+Level        Stage Setup  TNS    Hold  DRC    Overflow Area   Record
+============ ===== ====== ====== ===== ====== ======== ====== ====================================
+orchid_shard place -161.6 -8,320 13.9  --     --       9,881  Shard placement on the first RTL
+orchid_shard place -2.0   -3.8   --    --     --       --     Shard placement on the first RTL
+orchid_shard place +0.8   0      13.8  --     0        9,869  Shard placement on the first RTL
+orchid_shard place +2.5   0      13.8  --     --       9,869  Shard placement on the first RTL
+orchid_top   place +11.2  0      14.6  --     --       83,570 Top placement around the shard views
+orchid_top   place -1.8   -1.8   14.2  --     --       83,569 Top placement around the shard views
+orchid_top   place +6.4   0      13.0  --     --       --     Top placement around the shard views
+orchid_top   place +6.5   0      14.2  --     0        83,569 Top placement around the shard views
+orchid_top   place +6.5   0      14.2  --     --       83,568 Top placement with rebalanced chains
+orchid_shard route +1.7   0      14.5  20,810 --       10,028 First routed shard
+orchid_top   place +6.6   0      14.1  --     --       83,569 Top placement with rebalanced chains
+orchid_shard cts   +2.2   0      6.2   --     --       --     Shard clock tree
+orchid_shard grt   +0.3   0      15.0  --     0        --     Shard routing
+orchid_shard route +2.5   0      13.5  0      0        10,028 Shard routing
+orchid_shard final +0.4   0      15.0  0      0        10,029 Shard sign-off
+orchid_top   grt   +3.3   0      12.9  --     0        --     Top routing
+orchid_top   route --     --     --    0      0        --     Top routing
+orchid_top   cts   +7.5   0      10.7  --     --       --     Top routing
+orchid_top   grt   +6.7   0      -39.5 --     0        --     Top routing
+orchid_top   route +4.8   0      -2.8  0      0        --     Top routing
+============ ===== ====== ====== ===== ====== ======== ====== ====================================
 
 The last top row is the placement of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.

@@ -55,3 +55,26 @@ Hold on the extraction of the route above read 43 ps worse at SS and 26 ps worse
 Before that repair, hold after the tree was -71.1 ps at SS and -40.0 ps at FF. The margin went back to 15 ps (commit 874898c), and the ECO on the routed database repairs what routing loses.
 
 The ECO stage (commit 845ca98) now saves its legalized database before its detailed route. If that route stops with DRT-1231, flow/eco_reroute.tcl takes the saved database, removes every signal wire and routes it again from a full global route with the route stage's resources.
+
+Build of commit 874898c
+-----------------------
+
+Both levels were built again from a clean build folder at 8 threads (``make final LEVEL=orchid_shard``, then ``make final LEVEL=orchid_top``). The shard came out as signed off before: setup +1.2 ps at SS and hold +14.7 ps at FF after its ECO, and its sign-off run on commit c9c67b1 wrote the same figures to runs/signoff.csv (SIGNOFF PASS).
+
+The top's stages, each line from the stage's own log (``report_corners``, slack in ps, hold with the scan enable free):
+
+::
+
+    6_1_cts   after the tree   SS setup -1.7 hold -71.1   FF hold -40.0
+              7676 hold buffers
+              after repair     SS setup +7.5 hold +18.7   FF hold +10.7
+    6_2_grt   after repair     SS setup +6.7 hold +24.4   FF hold -39.5 (total -135.5)
+              0 overflow, 264,918 um of global wire
+    6_3_route routed           SS setup +4.8 hold -22.6   FF hold -2.8 (total -5.1)
+              0 markers after the 6th iteration, 1 h 15 min
+
+The hold of -39.5 ps at FF after the global route's repair was read on the global route that the stage updates incrementally. A session that routed the same database globally from scratch (a diagnosis script, not committed) read -2.5 ps at FF and +35.8 ps at SS on a scan path in ``u_ingress``, and the extraction of the detailed route read -2.8 ps at FF. The large figure is taken as an artefact of the incremental global route's estimate; it was not traced further.
+
+On the extraction of the route, the top's registers reach the clock at 493.0 to 547.1 ps at SS (mean 521.2) and 302.8 to 342.9 ps at FF.
+
+The ECO then inserted 221 hold buffers (243 new or resized cells) and routed 7,445 nets again.
