@@ -73,7 +73,7 @@ The top's stages, each line from the stage's own log (``report_corners``, slack 
     6_3_route routed           SS setup +4.8 hold -22.6   FF hold -2.8 (total -5.1)
               0 markers after the 6th iteration, 1 h 15 min
 
-The hold of -39.5 ps at FF after the global route's repair was read on the global route that the stage updates incrementally. A session that routed the same database globally from scratch (a diagnosis script, not committed) read -2.5 ps at FF and +35.8 ps at SS on a scan path in ``u_ingress``, and the extraction of the detailed route read -2.8 ps at FF. The large figure is taken as an artefact of the incremental global route's estimate; it was not traced further.
+The hold of -39.5 ps at FF after the global route's repair was read on the global route that the stage updates incrementally. A session that routed the same database globally from scratch (a diagnosis script, not committed) read -2.5 ps at FF, worst from ``u_ingress.channel_event_q[44]`` to ``u_ingress.g_row[7].row_q[44]``, and +35.8 ps at SS, and the extraction of the detailed route read -2.8 ps at FF. The large figure is taken as an artefact of the incremental global route's estimate; it was not traced further.
 
 On the extraction of the route, the top's registers reach the clock at 493.0 to 547.1 ps at SS (mean 521.2) and 302.8 to 342.9 ps at FF.
 
