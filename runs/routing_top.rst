@@ -78,3 +78,13 @@ The hold of -39.5 ps at FF after the global route's repair was read on the globa
 On the extraction of the route, the top's registers reach the clock at 493.0 to 547.1 ps at SS (mean 521.2) and 302.8 to 342.9 ps at FF.
 
 The ECO then inserted 221 hold buffers (243 new or resized cells) and routed 7,445 nets again.
+
+Its incremental detailed route stopped again, in its 2nd iteration, 58 minutes in, on another flop of the same kind:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1047.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_ingress.g_row\[2\].row_q\[65\]$_DFF_P_/D does not have access point
+
+Both stops are on the D pin of a row flop in ``u_ingress`` (``g_row[4].row_q[17]`` on the first build, ``g_row[2].row_q[65]`` here). In this netlist such a D pin is driven by an inverter that feeds the same bit of eight rows. The stage then went on as flow/eco_reroute.tcl: 21,715 nets lost their wires (the other 7,445 had lost them in the ECO), and a full global route of the ECO's database left no overflow (8.92% of resources used).
