@@ -77,3 +77,23 @@ Not checked
 - Equivalence rests on 20,000 random cycles for 456 of its 10,700 compare points.
 - The SRAM timing views are typical only, so paths through them are estimates at SS and FF.
 - The shard's own latency (274 ps) and skew (48 ps) exceed the plan's shares of 240 ps and 30 ps; the budget that binds is the one through the hierarchy, which the flat clock check measures.
+
+IR maps
+-------
+
+``python3 checks/ir_map.py build/signoff/orchid_shard`` on the sign-off run of commit c9c67b1 (the same figures as 8147517) drew runs/ir_shard_vdd.png and runs/ir_shard_vss.png. Its own lines:
+
+::
+
+    VDD: 310141 pins
+      hot spot 1: 1.74 mV (0.28%) at (117.7, 46.2) um, near clkbuf_leaf_73_clk_regs, clkbuf_1_0__f_clk, nearest macro u_state_ram1.u_macro at 30.9 um
+      hot spot 2: 1.53 mV (0.24%) at (20.4, 116.9) um, near FILLER_428_357, nearest macro u_order_ram0.u_macro at 23.3 um
+      hot spot 3: 1.53 mV (0.24%) at (20.4, 74.8) um, near FILLER_272_357, nearest macro u_order_ram1.u_macro at 23.3 um
+    VSS: 310141 pins
+      hot spot 1: 1.57 mV (0.25%) at (117.8, 116.6) um, nearest macro u_state_ram1.u_macro at 42.9 um
+      hot spot 2: 1.47 mV (0.23%) at (20.2, 117.2) um, near sram_clock_0, nearest macro u_order_ram0.u_macro at 23.8 um
+      hot spot 3: 1.44 mV (0.23%) at (20.4, 75.1) um, nearest macro u_order_ram0.u_macro at 23.6 um
+    pass: u_order_ram0.u_macro: 2.418 mW Liberty + 0.6 mW added = 3.018 mW (at least 3)
+    pass: u_state_ram1.u_macro: 2.424 mW Liberty + 2.6 mW added = 5.024 mW (at least 5)
+
+Every one of the six SRAMs passes its floor (3.018 to 3.022 mW for the order RAMs, 5.024 and 5.026 mW for the state RAMs). The hot spots lie on the rows' rails beside the macro channels, well under the shard's 0.5% share.
