@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commit 8147517). The top is routed with no router marker (runs/routing_top.rst), but its ECO stage stops with DRT-1231, so it has no final database, GDS or sign-off run yet, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed with no router marker (runs/routing_top.rst, commit 874898c), but the incremental detailed route of its ECO stopped twice with DRT-1231, and the ECO stage now routes its database again in full (flow/eco_reroute.tcl). Until that ends the top has no final database, GDS or sign-off run, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -21,6 +21,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Scan shift clock | 10 ns | shard +3,183 ps, top +684 ps, placed | same | 381a589 |
 | Core clock, SS, setup, sign-off | 1176 ps | shard +0.35 ps | `signoff run signoff/orchid_shard.toml`, runs/signoff_shard.rst | 8147517 |
 | Hold, 8 ps uncertainty, SS and FF | 0 ps | shard +15.0 ps at FF; top not signed off | same | 8147517 |
+| Top, routed, before its ECO | setup and hold 0 ps | setup +4.8 ps at SS, hold -22.6 ps at SS and -2.8 ps at FF, on the route's extraction | `make route LEVEL=orchid_top`, runs/routing_top.rst | 874898c |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -30,7 +31,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | SLVT share of cells | at most 35% | shard 24.0%, top 8.2%, whole chip 22.1% | same | 381a589 |
 | Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
-| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW; top not measured | runs/signoff_shard.rst, `make check-ir` | 8147517 |
+| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png; top not measured | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
 
 ## Building
@@ -73,7 +74,7 @@ Closed so far:
 
 Open:
 
-- the top's ECO (DRT-1231 in its detailed route), final database and GDS
+- the top's ECO (its incremental route stopped twice with DRT-1231; the stage now routes the ECO's database in full), final database and GDS
 - the whole sign-off run of the top, and with it the top's hold, skew, insertion delay, power and IR drop
 - flat timing on extracted parasitics and the IR maps of the hot spots
 
