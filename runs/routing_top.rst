@@ -88,3 +88,21 @@ Its incremental detailed route stopped again, in its 2nd iteration, 58 minutes i
     [ERROR DRT-1231] Pin u_ingress.g_row\[2\].row_q\[65\]$_DFF_P_/D does not have access point
 
 Both stops are on the D pin of a row flop in ``u_ingress`` (``g_row[4].row_q[17]`` on the first build, ``g_row[2].row_q[65]`` here). In this netlist such a D pin is driven by an inverter that feeds the same bit of eight rows. The stage then went on as flow/eco_reroute.tcl: 21,715 nets lost their wires (the other 7,445 had lost them in the ECO), and a full global route of the ECO's database left no overflow (8.92% of resources used).
+
+The full route ended with no marker after its 6th iteration (1 h 25 min), and the final stage, GDS and picture followed (runs/routing_top.png, from ``build/orchid_top/6_final.png``). Timing of the final database (``build/orchid_top/6_final_timing.txt``):
+
+::
+
+    func SS setup -89.5 ps (total -89.5) hold 16.3 ps (total 0.0)
+    func FF setup 139.6 ps (total 0.0) hold -23.0 ps (total -302.8)
+    shift SS setup 468.7 ps (total 0.0) hold 16.3 ps (total 0.0)
+    shift FF setup 786.6 ps (total 0.0) hold -23.0 ps (total -302.8)
+    SS clock clk: 6550 registers, latency 551.3 mean, 515.2 to 584.7
+    FF clock clk: 6550 registers, latency 343.9 mean, 318.0 to 363.0
+
+So the second route undid the ECO: it was timed after the ECO had repaired hold on the first route's extraction, and every net, the clock nets too, took new wires. The top's clock mean arrival rose from 521.2 to 551.3 ps at SS, hold at FF went back to -23.0 ps, and setup at SS fell to -89.5 ps. The worst setup path is the input ``evt_valid`` to ``u_ingress.capture_valid_q``: three of the ECO's hold buffers (``hold15264`` to ``hold15266``) and the input buffer drive long wires (slews of 50 to 97 ps), and the input's budget counts from ``u_ingress.g_row[1].row_q[47]``, whose clock, behind a row clock gate, arrives 90 ps after the capture register's.
+
+Open
+~~~~
+
+- The top's final database misses setup at SS by 89.5 ps and hold at FF by 23.0 ps. A second ECO round on this routed database (timing repair on its extraction, then an incremental route) is the next step; it was not run, since each route of the top takes over an hour. The full route of flow/eco_reroute.tcl is a fallback that costs the ECO's repairs, and the cause of DRT-1231 on the row flops' D pins is still not known.
