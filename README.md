@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed with no router marker (runs/routing_top.rst, commit 874898c), but the incremental detailed route of its ECO stopped twice with DRT-1231, and the ECO stage now routes its database again in full (flow/eco_reroute.tcl). Until that ends the top has no final database, GDS or sign-off run, and flat timing, the clock check through the hierarchy and the top's IR maps have not run.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed to GDS with no router marker (runs/routing_top.rst): the incremental route of its ECO stopped twice with DRT-1231, and the ECO's database was then routed again in full, which undid the ECO's hold repairs. Its first sign-off run (runs/signoff_top.rst, decks apart) is SIGNOFF FAIL: setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, 13 pins break the slew limit, and the power and IR checks stop on the locked SRAM power limit (a tool item). Fourteen of its checks, placement, routing, clocks and the constraint checks among them, pass. The decks run of the top's GDS had not ended when this was written.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -22,6 +22,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Core clock, SS, setup, sign-off | 1176 ps | shard +0.35 ps | `signoff run signoff/orchid_shard.toml`, runs/signoff_shard.rst | 8147517 |
 | Hold, 8 ps uncertainty, SS and FF | 0 ps | shard +15.0 ps at FF; top not signed off | same | 8147517 |
 | Top, routed, before its ECO | setup and hold 0 ps | setup +4.8 ps at SS, hold -22.6 ps at SS and -2.8 ps at FF, on the route's extraction | `make route LEVEL=orchid_top`, runs/routing_top.rst | 874898c |
+| Top, final, sign-off | setup and hold 0 ps | setup -91.1 ps at SS, hold -23.0 ps at FF and -8.2 ps at TT | `signoff run signoff/orchid_top.toml --only` all but the decks, runs/signoff_top.rst | c07ed9c |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -29,6 +30,8 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Shard utilization | 52% | 52.0% | `make check-targets` | 381a589 |
 | Channels between shards | at most 10 um | 7.97 um | same | 381a589 |
 | SLVT share of cells | at most 35% | shard 24.0%, top 8.2%, whole chip 22.1% | same | 381a589 |
+| SLVT share of cells, final | at most 35% | shard 22.6%, top 5.4%, whole chip 19.6% | `make check-targets` on the final databases | c07ed9c |
+| Shard utilization, final | 52% (50 to 54%) | 53.3% | same | c07ed9c |
 | Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png; top not measured | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
@@ -69,13 +72,13 @@ Closed so far:
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
 - constraints for the func, shift and mbist modes at both levels, which pass sign-off's early checks
 - synthesis, floorplan, power grid, scan and placement at both levels, meeting setup at SS with ideal clocks
-- the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed with no router marker
+- the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed to GDS with no router marker and run through sign-off, decks apart
 - RTL freeze
 
 Open:
 
-- the top's ECO (its incremental route stopped twice with DRT-1231; the stage now routes the ECO's database in full), final database and GDS
-- the whole sign-off run of the top, and with it the top's hold, skew, insertion delay, power and IR drop
+- the top's timing after its ECO: a second ECO round on the final database, since the full reroute undid the first round's repairs; the cause of DRT-1231 in the ECO's incremental route
+- a top that passes sign-off: slack, slew, the shard scan_in pins, the unread evt_data[2:0], the top's power and IR drop (a tool item), and the decks
 - flat timing on extracted parasitics and the IR maps of the hot spots
 
 Every miss stands in `signoff/pending` with its reason.
