@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed to GDS with no router marker (runs/routing_top.rst): the incremental route of its ECO stopped twice with DRT-1231, and the ECO's database was then routed again in full, which undid the ECO's hold repairs. Its first sign-off run (runs/signoff_top.rst, decks apart) is SIGNOFF FAIL: setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, 13 pins break the slew limit, and the power and IR checks stop on the locked SRAM power limit (a tool item). Fourteen of its checks, placement, routing, clocks and the constraint checks among them, pass. The decks run of the top's GDS had not ended when this was written.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed to GDS with no router marker (runs/routing_top.rst): the incremental route of its ECO stopped twice with DRT-1231, and the ECO's database was then routed again in full, which undid the ECO's hold repairs. Its first sign-off run (runs/signoff_top.rst, decks apart) is SIGNOFF FAIL: setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, 13 pins break the slew limit, and the power and IR checks stop on the locked SRAM power limit (a tool item). Fourteen of its checks, placement, routing, clocks and the constraint checks among them, pass. DRC (on 227 of 1,134 windows) and LVS pass on the top's GDS.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -33,6 +33,8 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | SLVT share of cells, final | at most 35% | shard 22.6%, top 5.4%, whole chip 19.6% | `make check-targets` on the final databases | c07ed9c |
 | Shard utilization, final | 52% (50 to 54%) | 53.3% | same | c07ed9c |
 | Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
+| Clock skew and insertion through the hierarchy, final | 100 ps, 595 ps | 213.1 ps and 656.1 ps at SS, missed | `python3 checks/clock_tree.py`, runs/signoff_top.rst | c07ed9c |
+| Flat timing, final | 0 ps | setup -120.9 ps at SS, hold -23.0 ps at FF | `python3 checks/flat_timing.py`, runs/signoff_top.rst | c07ed9c |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png; top not measured | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
