@@ -78,7 +78,17 @@ of trst_n close to a tck edge can therefore only leave the TAP in one of those t
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_shard*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = """
+Scan flops are swapped in and stitched after placement. A segment of top flops goes ahead of
+each shard chain, so the shards' scan_in pins are driven from the top's chains, and the shards
+read those pins only in shift.
+"""
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["evt_data[0]", "evt_data[1]", "evt_data[2]"]
+reason = "bits 2:0 of an event are zero in the event layout, so the ingress stores bits 127:3 only"
