@@ -8,6 +8,10 @@ LEVELS := orchid_shard orchid_top
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
+# The last ECO round of each level, which the final stage takes.
+ECO_LAST_orchid_shard := 6_4_eco
+ECO_LAST_orchid_top := 6_5_eco
+
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.
 DECAY_MULS ?=
@@ -49,7 +53,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
 # Run a step with its log in the build folder and show the end of it on failure.
 run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir signoff FORCE
+.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir check-ir-top signoff FORCE
 
 all: place
 
@@ -95,6 +99,7 @@ signoff:
 	openroad -python -exit -no_splash checks/targets.py || status=1; \
 	python3 checks/ir_map.py build/signoff/orchid_shard || status=1; \
 	python3 checks/ir_map.py build/signoff/orchid_top || status=1; \
+	python3 checks/ir_top.py || status=1; \
 	exit $$status
 
 # PROJECT CHECKS
@@ -111,6 +116,9 @@ check-targets:
 
 check-ir:
 	python3 checks/ir_map.py $(RUN)
+
+check-ir-top:
+	python3 checks/ir_top.py $(RUN)
 
 # CHECKS
 check-floorplan: build/$(LEVEL)/5_place.odb
@@ -232,7 +240,7 @@ build/$(1)/6_3_route.odb: build/$(1)/6_3_route.stamp
 # An ECO whose detailed route stops on a pin without access point (DRT-1231)
 # is routed again from its legalized database by flow/eco_reroute.tcl.
 build/$(1)/6_4_eco.stamp: build/$(1)/6_3_route.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco.tcl flow/eco_reroute.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_reroute.tcl
 
 build/$(1)/6_4_eco.odb: build/$(1)/6_4_eco.stamp
 	@rm -f build/$(1)/6_4_eco_reroute.log build/$(1)/6_4_eco_placed.odb
@@ -244,11 +252,11 @@ build/$(1)/6_4_eco.odb: build/$(1)/6_4_eco.stamp
 
 # FINISH
 # The final stage also writes the DEF, netlist and SPEF of the hand-off.
-build/$(1)/6_final.stamp: build/$(1)/6_4_eco.odb FORCE
+build/$(1)/6_final.stamp: build/$(1)/$$(ECO_LAST_$(1)).odb FORCE
 	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/finish.tcl
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
-	$$(call run,build/$(1)/6_final.log,$$($(1)_env) $$(OPENROAD) flow/finish.tcl)
+	$$(call run,build/$(1)/6_final.log,$$($(1)_env) FINAL_FROM=$$(ECO_LAST_$(1)) $$(OPENROAD) flow/finish.tcl)
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $$($(1)_layouts)
 	$$(call run,build/$(1)/6_gds.log,klayout -zz -r flow/gds.py -rd design=$(1) \
@@ -269,5 +277,28 @@ build/$(1)/6_final.png: build/$(1)/6_final.odb flow/image.py
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# SECOND ECO ROUND
+# The top's first ECO is routed again from scratch when its detailed route
+# stops, which undoes part of its repairs, so the top takes a second round on
+# that routed database. Where its detailed route stops on a pin without access
+# point (DRT-1231), the pin's cell is routed again, up to three times.
+build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_second.tcl \
+	  flow/eco_retry.tcl
+
+build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp
+	@rm -f build/orchid_top/6_5_eco_retry*.log build/orchid_top/6_5_eco_placed.odb
+	@log=build/orchid_top/6_5_eco.log; pins=""; \
+	echo "$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl"; \
+	$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl > $$log 2>&1 && exit 0; \
+	for attempt in 1 2 3; do \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  if [ -z "$$pin" ]; then tail -n 40 $$log; echo "failed, see $$log"; exit 1; fi; \
+	  pins="$$pins $$pin"; log=build/orchid_top/6_5_eco_retry$$attempt.log; \
+	  echo "DRT-1231 on $$pin: routing the cells around$$pins again"; \
+	  $(orchid_top_env) ECO_STAGE=6_5_eco ECO_PINS="$$pins" $(OPENROAD) flow/eco_retry.tcl > $$log 2>&1 && exit 0; \
+	done; \
+	tail -n 40 $$log; echo "failed after three retries, see $$log"; exit 1
 
 FORCE:

@@ -242,6 +242,15 @@ def draw(rail, grid, spots, bin_um, origin, path):
 
 
 # CHECK
+
+def draw_map(rail, drops, picture):
+    xs, ys = [d[1] for d in drops], [d[2] for d in drops]
+    origin, extent = (min(xs), min(ys)), (max(xs) - min(xs), max(ys) - min(ys))
+    bin_um = max(extent) / 200 or 1.0
+    grid, spots = hot_spots(drops, bin_um, origin, radius_um=max(extent) / 8)
+    draw(rail, grid, spots, bin_um, origin, picture)
+    return spots
+
 def check():
     parser = argparse.ArgumentParser(description="IR maps, hot spots and SRAM power of a sign-off run")
     parser.add_argument("run", nargs="?", help="sign-off run folder (default: build/signoff/LEVEL)")
@@ -265,14 +274,10 @@ def check():
     summary = []
     for rail in RAILS:
         drops = drops_of(rail, read_voltages(folder / "ir" / f"{rail}.voltage.csv"))
-        xs, ys = [d[1] for d in drops], [d[2] for d in drops]
-        origin, extent = (min(xs), min(ys)), (max(xs) - min(xs), max(ys) - min(ys))
-        bin_um = max(extent) / 200 or 1.0
-        grid, spots = hot_spots(drops, bin_um, origin, radius_um=max(extent) / 8)
         pictures = SCRATCH / "ir" / folder.name
         pictures.mkdir(parents=True, exist_ok=True)
         picture = pictures / f"{rail}.png"
-        draw(rail, grid, spots, bin_um, origin, picture)
+        spots = draw_map(rail, drops, picture)
         print(f"{rail}: {len(drops)} pins, map {relative(picture)}")
         for number, spot in enumerate(spots, 1):
             near = sorted(drops, key=lambda d: math.hypot(d[1] - spot["x"], d[2] - spot["y"]))

@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own and leaves out what spans the hierarchy or is a target of the specification alone.
-Five scripts in ``checks/`` cover that ground: a scan shift simulation, flat timing, the clock tree across both levels, the size and floorplan targets, and the IR maps with the SRAM power.
+Six scripts in ``checks/`` cover that ground: a scan shift simulation, flat timing, the clock tree across both levels, the size and floorplan targets, the IR maps with the SRAM power, and the top's IR drop while sign-off gives none.
 They read the flow's databases and the sign-off run folders as data and write their scratch files under ``build/checks``.
 
 Every script exits with status 1 on a miss, and also when a tool, file or report section is missing, a line cannot be parsed, a tool crashes or a tool runs out of time.
@@ -36,6 +36,10 @@ The scripts use at most four threads and keep to four CPUs, the last ones of the
      - ``python3 checks/ir_map.py RUN``
      - at least 3 mW for every ``fakeram_256x64`` and 5 mW for every ``fakeram_256x128``
      - ``ir_hot_spot_mv``
+   * - Top IR drop
+     - ``python3 checks/ir_top.py [RUN]``
+     - 1.9% of 0.63 V on each rail of the top's grid at the virus power
+     - ``ir_top_drop_mv``
 
 By default a script takes the latest database of each level: ``6_final.odb``, else the last numbered step of stage 6 (``6_1_cts.odb`` and on), else ``5_place.odb``.
 ``--stage NAME`` names another.
@@ -122,6 +126,84 @@ The drop is taken against 0.63 V on VDD and against 0 V on VSS.
 - Each SRAM's power is its Liberty power from the run plus the ``macro_mw`` of the level's configuration. The run must hold exactly four ``fakeram_256x64`` and two ``fakeram_256x128`` in a shard and two ``fakeram_256x64`` in the top.
 
 The drop limit itself is judged by the sign-off command, not here.
+
+Top IR drop
+-----------
+
+The sign-off command gives the top no power figure and no IR drop.
+Its locked power limit names ``fakeram_256x128``, which the top holds only inside its hardened shards, so its power and ir checks stop with "fakeram_256x128 must be a macro of the layout".
+While they stop there, ``python3 checks/ir_top.py [RUN]`` stands in for both.
+It solves the static drop of the top's grid on VDD and VSS with OpenROAD's own power-grid analysis (``analyze_power_grid``), from the bumps to the shard pins and the top's own cells.
+A run takes about five minutes on four threads, most of it in the analysis of the two rails.
+
+The script reads the following and changes none of it:
+
+- the top's final database, ``build/orchid_top/6_final.odb``, with the views that the flow stored in it
+- ``power/instances.tsv`` of the top's sign-off run (``RUN``, by default ``build/signoff/orchid_top``), which the power check writes before it stops, and the run's ``report.json``, which must name the same database with the same hash
+- ``report.json`` and ``power/instances.tsv`` of the shard's run (``--shard-run``, by default ``build/signoff/orchid_shard``)
+- ``macro_mw`` of each level's configuration and ``ir_drop_pct`` of the top's limits
+
+Every top cell takes its Liberty power from the top's run, at the activity of the virus workload.
+Each touch SRAM takes its Liberty power plus the top's ``macro_mw``, about 3.0 mW in all.
+Each shard copy takes the shard run's ``power_mw`` as one load.
+That figure already holds the additions for the shard's six SRAMs, since it equals the sum of the shard's instances plus their ``macro_mw``.
+The script checks that sum, adds the SRAMs itself when a figure lacks them, and fails when neither sum matches.
+
+The bumps are those of the Orchid-SLD floorplan, section Power grid: 16 um pads at (12.5 + 50i, 12.5 + 50j) um for VDD and (37.5 + 50i, 37.5 + 50j) um for VSS, with their centres on the die.
+A pad feeds its rail as an ideal source wherever an M9 strap of that rail runs under it, and a pad over no such strap is dropped.
+On the current die this leaves 54 VDD pads and 40 VSS pads, and the six VDD pads of the east column meet two straps each instead of three.
+``--bumps FILE`` takes another list, one ``RAIL X Y`` in um a line, and the check fails when a rail gets no pad over its straps.
+
+The session sets two things on the database in memory and writes nothing back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - M8 and M9 resistance
+     - 0.338 and 0.356 ohm per square
+     - The kit gives these layers no resistance, and the analysis stops with PSM-0021. The values are the extraction rules' 8.44656e-3 and 8.89465e-3 kohm per um at the 40 nm layer width, converted as ``set_layer_rc`` converts them.
+   * - Shard supply pins
+     - each M6 pin cut into pieces of at most 5.4 um
+     - The analysis feeds an instance's current into the middle of each pin shape, but a shard draws along the whole pin, where its own M5 straps cross it every 5.4 um.
+
+The resistances are set on the layers directly, because ``set_layer_rc`` needs a Liberty for its units, and the analysis adds its own power estimate to every cell that a loaded Liberty matches.
+The other layers keep the resistance that the flow stored from the kit's RC settings.
+Each shard pin also keeps its own shape, since a master's shapes cannot be removed, so one part in 32 of its current still enters at its middle.
+Without the pieces, the drop at the shard pins depends on where each pin's middle falls against the top's M7 straps.
+On the database of commit c07ed9c, the same inputs without the pieces gave 14.70 mV (2.33%) on VDD and 8.76 mV on VSS, which would fail the limit, so the verdict rests on this model of the shard pins.
+
+The drop of a rail is the analysis' worst drop over every node of the top's grid, and the check fails when the worse rail exceeds ``ir_drop_pct`` (1.9% of 0.63 V, 11.97 mV, at the measured virus power).
+The maps and hot spots are drawn as in the IR maps check above, to ``build/checks/ir_top/VDD.png`` and ``VSS.png``.
+Hot spots are named by the nearest instances, with taps, fill and decap left out.
+Each shard copy shows as one point at its middle, where the analysis reports the copy's supply terminal.
+The summary line is ``ir_top_drop_mv VDD 5.50 VSS 6.31 (1.00%)``.
+
+The check leaves out:
+
+- the shard's own drop (1.74 mV on VDD in its run), which adds to the top's but is judged by the shard's run
+- the resistance of the bumps and the package
+- electromigration
+
+The SRAM figures are estimates, so every drop here is an estimate too.
+On the final database of commit c07ed9c, with the instance power of ``signoff run signoff/orchid_top.toml --only power,ir`` on that database, we measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Hot spots
+   * - VDD
+     - 5.50 mV (0.87%)
+     - 5.50 mV in the column at (175.4, 130.4) um by ``u_event_pipe``, and 3.54 mV at the west end of the west channel by the ingress
+   * - VSS
+     - 6.31 mV (1.00%)
+     - 6.31 mV in the column at (175.1, 116.1) um by the clock buffers of ``u_event_pipe``, 4.75 mV at the west end of the west channel, and 1.78 mV at the pins of ``u_shard1``
+
+With the shard current fed at the middle of each pin instead, the same inputs gave 14.70 mV on VDD and 8.76 mV on VSS, worst at the shard pins.
 
 Mutants
 -------

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build_dir/6_4_eco.odb
+read_db $build_dir/$::env(FINAL_FROM).odb
 
 # FILL
 # Plain fill only: decap cells placed after routing can break spacing to the

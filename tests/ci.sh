@@ -52,6 +52,7 @@ cases_current() {
 step tools tools
 step cases cases_current
 step model python3 tests/test_model.py
+step ir-top python3 tests/test_ir_top.py
 
 # FUNCTION
 step xcheck bash tests/xcheck/run.sh
