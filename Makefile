@@ -281,24 +281,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # SECOND ECO ROUND
 # The top's first ECO is routed again from scratch when its detailed route
 # stops, which undoes part of its repairs, so the top takes a second round on
-# that routed database. Where its detailed route stops on a pin without access
-# point (DRT-1231), the pin's cell is routed again, up to three times.
+# that routed database. It only swaps threshold voltages.
 build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_second.tcl \
-	  flow/eco_retry.tcl
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_second.tcl
 
 build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp
-	@rm -f build/orchid_top/6_5_eco_retry*.log build/orchid_top/6_5_eco_placed.odb
-	@log=build/orchid_top/6_5_eco.log; pins=""; \
-	echo "$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl"; \
-	$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl > $$log 2>&1 && exit 0; \
-	for attempt in 1 2 3; do \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
-	  if [ -z "$$pin" ]; then tail -n 40 $$log; echo "failed, see $$log"; exit 1; fi; \
-	  pins="$$pins $$pin"; log=build/orchid_top/6_5_eco_retry$$attempt.log; \
-	  echo "DRT-1231 on $$pin: routing the cells around$$pins again"; \
-	  $(orchid_top_env) ECO_STAGE=6_5_eco ECO_PINS="$$pins" $(OPENROAD) flow/eco_retry.tcl > $$log 2>&1 && exit 0; \
-	done; \
-	tail -n 40 $$log; echo "failed after three retries, see $$log"; exit 1
+	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
 
 FORCE:

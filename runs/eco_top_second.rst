@@ -1,0 +1,139 @@
+Top's second ECO round
+======================
+
+The top's final database of commit c07ed9c came from a full reroute of its first ECO, which undid most of that ECO's repairs (Top routing).
+A second ECO round, flow/eco_second.tcl, now repairs the routed database of the first and routes only what it changes.
+
+Starting point
+--------------
+
+Timing of the first ECO's routed database (``6_4_eco``), from the round's own log:
+
+::
+
+    == after the first ECO
+    SS setup -89.5 ps (total -89.5) hold 16.3 ps (total 0.0)
+    FF setup 139.6 ps (total 0.0) hold -23.0 ps (total -302.8)
+
+The worst setup path runs from ``evt_valid`` through three hold buffers of the first round (``hold15264`` to ``hold15266``), whose hold slack at FF was +102.2 ps, so they were no longer needed.
+13 pins broke the 320 ps slew limit at SS, worst ``u_event_pipe.stage3_event_q[25]`` D at 406.4 ps.
+
+Repair
+------
+
+- ``repair_design`` put 15 buffers on 10 nets for slew.
+- ``repair_timing -setup`` with a 5 ps margin resized 8 cells (6 of them Vt swaps) and brought the input path to +7.7 ps. Buffer removal was allowed in this round, but none was taken.
+- ``repair_timing -hold`` with the first round's 15 ps margin found 517 endpoints and put in 550 buffers, and 61 of them found no legal place with the old cells held. This round therefore keeps a margin of 5 ps: 155 endpoints and 135 buffers.
+
+Legalization
+------------
+
+Even the 155 cells of the 5 ps round did not all fit: with the old cells held in place, 23 found no legal place (DPL-0036).
+All 23 stand at x = 2.5 to 89 um, y = 134.5 to 147 um, in or at the mouth of the 8 um channel between ``u_shard0`` and ``u_shard1``.
+A probe of the final database of commit c07ed9c counted 3,613 cells in that channel (626 um2 of its 1,375 um2), 1,372 of them hold buffers and 915 of ``u_ingress``, among them the eight rows of the event FIFO.
+Both stops of the first ECO's incremental route with DRT-1231 were on D pins of those rows.
+The layout picture of the top (runs/routing_top.png, from the final database of commit c07ed9c, whose cells and wires this round keeps) shows that channel as the dense band between the two west shards.
+
+When legalization with the old cells held fails, the round now lets every cell move apart from those on a clock net, and routes the nets of every cell that moved again.
+The first trial also let clock cells move, and the incremental global route then dropped the non-default rule of a clock net (GRT-0273) and ran for over half an hour; it was stopped.
+With clock cells held, 1,068 cells moved (at most 12.2 um, 1,205 um in all) and 6,731 nets lost their wires.
+
+Routing
+-------
+
+The incremental global route of those nets still ran for 33 minutes at the default 50 congestion iterations without ending, and was stopped.
+With five iterations and ``-allow_congestion`` it ended in minutes with GRT-0115 (congestion left), and the detailed router took the rest, at 6 threads in a trial folder (commit d679347):
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 7352.          (39 min 38 s)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 986.           (41 min 21 s)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin g_lane\[0\].u_cmd_queue.g_row\[1\].row_q\[56\]$_DFF_P_/SE does not have access point
+
+So the route stopped as the first ECO's did, in the 2nd iteration and on a row flop, this time the scan enable of a command-queue row in the top.
+Whether that flop moved in legalization or lay beside a cell that moved was not checked.
+The retry of commit d679347 (the pin's cell and its neighbours routed again along the kept guides) would have taken another hour and a half, which the session did not have, so it was not run, and flow/eco_retry.tcl was removed again.
+
+Threshold voltages only
+-----------------------
+
+The second round (flow/eco_second.tcl, stage ``6_5_eco``) now only swaps threshold voltages on the routed database.
+The kit's three flavours of a cell share its footprint and pins, so no cell moves, and the stage checks that no cell changed more than its flavour.
+The setup repair takes only ``vt_swap`` moves, and the driver of every net over the slew limit takes the SLVT flavour.
+``global_route -start_incremental`` must come first: without it the resizer crashed in ``grt::GlobalRouter::addDirtyNet`` on the first swap (signal 11).
+
+::
+
+    [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+    eco: _24982_ NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_SL for slew
+    eco: _24987_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_SL for slew
+    eco: _24991_ AND3x1_ASAP7_75t_R to AND3x1_ASAP7_75t_SL for slew
+    eco: u_ingress.channel_event_q[62]$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL for slew
+    eco: 10 cells changed flavour
+
+The six setup swaps are the path from ``evt_valid``: ``input4964``, ``hold15265``, ``hold15266``, ``wire15261`` and ``_24996_`` to SLVT, and ``hold6340``.
+Hold cannot be repaired this way, since the buffers on the failing paths are already the slowest flavour.
+Six pins still break the slew limit, all D pins of ``u_event_pipe.stage3_event_q``. Each is driven by an SLVT OR4x1 of the FIFO's read select over a long ``head_event`` net (read in a session on the round's database).
+
+A first version saved the swapped database as it was, on the reading that a swap of flavour needs no new wires.
+Its final database timed at +21.4 ps of setup at SS, but sign-off's routing check found 10 signal nets open:
+
+::
+
+    FAIL  routing      5 of 6 items passed
+            fail opens: 10 of 29163 signal nets open: _13315_ (_23267_/A on M1 at 191.943 175.365 um does not reach _23203_/A),
+            net15263 (hold15264/Y on M1 at 4.194 121.464 um does not reach input4964/A), ...
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 10 of 29160 loaded nets have no or partial parasitics (unrouted or open?)
+
+A session on that final database found no wire at all on the five of those nets that it read, all on swapped cells, although the pin shapes of the three flavours of ``BUFx2`` are the same in the kit's LEFs.
+Which step took the wires off was not traced. The resizer ran with the incremental global route started, which updates the nets of every changed cell.
+The stage therefore routes the nets of the swapped cells again (an incremental global route at five congestion iterations and a detailed route) and checks that every net has a wire.
+
+Sign-off of the first version
+-----------------------------
+
+``signoff run signoff/orchid_top.toml`` with every check but the decks and the record ran on the final database of that first version (before the nets of the swapped cells were routed again):
+
+::
+
+    FAIL  routing      5 of 6 items passed
+    FAIL  parasitics   0 of 3 items passed
+    OPEN  slack        57 of 63 items passed
+            fail hold/func/FF: -0.023217 ns, u_ingress.channel_event_q[94]$_DFF_P_/QN to
+            u_ingress.g_row[5].row_q[35]$_DFF_P_/SI; 78 of 13868 endpoints miss, by 0.3147 ns in all
+            fail hold/func/TT: -0.008435 ns, same path; 1 of 13868 endpoints miss
+    OPEN  electrical   16 of 19 items passed
+            fail slew/func/SS: 6 pins over; worst u_event_pipe.stage3_event_q[25]$_DFF_P_/D 0.4064 ns
+    FAIL  levels       0 of 1 items passed
+            fail orchid_shard: no run of its own has judged this GDS
+    SIGNOFF FAIL orchid_top (not signed off): 20 passed; failed: routing, parasitics, levels;
+      open: power, ir, slack, electrical
+
+Setup at SS read +21.1 ps (``setup_slack_ns=0.021066``), against -91.1 ps on commit c07ed9c, and equiv, rtl and structure passed with the configuration of commit a728da2.
+That timing stands on nets without wires, so it is not a result.
+
+The levels miss came from the shard's GDS: the shard's ECO and final stages ran again after the ECO scripts were split (their databases came out byte for byte as before), and the GDS was streamed again with a new date.
+A whole sign-off run of the shard on that GDS then passed again (SIGNOFF PASS, 28 checks, setup +1.2 ps at SS, hold +14.7 ps at FF, 27.43 mW, 1.74 mV).
+
+Figures
+-------
+
+============================================ ========= ======== ========== =========
+Database                                     Setup SS  Hold FF  Slew pins  Router
+============================================ ========= ======== ========== =========
+first ECO, full reroute (c07ed9c), sign-off  -91.1     -23.0    13         0
+second round, routed trial (d679347)         --        --       --         stopped
+second round, swaps only, sign-off           +21.1     -23.2    6          10 opens
+============================================ ========= ======== ========== =========
+
+Open
+----
+
+- The stage as it now stands (swaps, then the swapped cells' 23 nets routed again) was running at 8 threads when this record was written: its detailed route took 26 minutes for the 0th iteration, which left 736 markers in the crowded channels. Its final database, GDS and sign-off run are not in this record, and neither is flat timing, the clock check or the top's IR check on it.
+- Hold at FF (-23.2 ps on 78 endpoints) needs new buffers. The legalization and routing trouble of such rounds traces to the west channel between ``u_shard0`` and ``u_shard1``, where the ingress FIFO's eight rows stand, and a floorplan that keeps the rows in the central column is the likely cure. It was not tried.
+- The decks have not run on any GDS since commit c07ed9c.
+- The cause of DRT-1231 is still not known. Both rounds stopped in the 2nd iteration of the detailed route, on row flops (a D pin in the ingress FIFO in the first round, an SE pin in a command queue here).

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, runs/signoff_shard.rst, commits 8147517 and c9c67b1, with the same figures). The top is routed to GDS with no router marker (runs/routing_top.rst): the incremental route of its ECO stopped twice with DRT-1231, and the ECO's database was then routed again in full, which undid the ECO's hold repairs. Its first sign-off run (runs/signoff_top.rst, decks apart) is SIGNOFF FAIL: setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, 13 pins break the slew limit, and the power and IR checks stop on the locked SRAM power limit (a tool item). Fourteen of its checks, placement, routing, clocks and the constraint checks among them, pass. DRC (on 227 of 1,134 windows) and LVS pass on the top's GDS.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker. Its last full sign-off run on a routed database without opens is that of commit c07ed9c (runs/signoff_top.rst): setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, and 13 pins break the slew limit. Since then equiv, rtl and structure pass (commit a728da2), and a second ECO round on the top's routed database (runs/eco_top_second.rst) swaps threshold voltages: in its first version, setup read +21.1 ps at SS and six slew misses remained, but the swapped cells' nets had lost their wires (10 opens). The stage now routes those nets again. Hold at FF (-23.2 ps) is not repaired by the round, and a round that inserted hold buffers stopped in its detailed route with DRT-1231. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -23,6 +23,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Hold, 8 ps uncertainty, SS and FF | 0 ps | shard +15.0 ps at FF; top not signed off | same | 8147517 |
 | Top, routed, before its ECO | setup and hold 0 ps | setup +4.8 ps at SS, hold -22.6 ps at SS and -2.8 ps at FF, on the route's extraction | `make route LEVEL=orchid_top`, runs/routing_top.rst | 874898c |
 | Top, final, sign-off | setup and hold 0 ps | setup -91.1 ps at SS, hold -23.0 ps at FF and -8.2 ps at TT | `signoff run signoff/orchid_top.toml --only` all but the decks, runs/signoff_top.rst | c07ed9c |
+| Top, second ECO round, first version, sign-off | setup and hold 0 ps | setup +21.1 ps at SS, hold -23.2 ps at FF and -8.4 ps at TT, 6 slew misses, on a database with 10 open nets | same, runs/eco_top_second.rst | d679347 build, stage of this commit before its reroute |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -36,7 +37,8 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Clock skew and insertion through the hierarchy, final | 100 ps, 595 ps | 213.1 ps and 656.1 ps at SS, missed | `python3 checks/clock_tree.py`, runs/signoff_top.rst | c07ed9c |
 | Flat timing, final | 0 ps | setup -120.9 ps at SS, hold -23.0 ps at FF | `python3 checks/flat_timing.py`, runs/signoff_top.rst | c07ed9c |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
-| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png; top not measured | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
+| Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
+| Static IR drop of the top's grid, own stand-in | 1.9% at virus power | VDD 5.50 mV, VSS 6.31 mV (1.00%), 121.8 mW; maps in runs/ir_top_vdd.png and runs/ir_top_vss.png; an estimate that rests on the shard pin model in doc/checks.rst (14.70 mV, 2.33%, without it) | `make check-ir-top RUN=build/signoff/top_power` | c07ed9c build, d679347 |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
 
 ## Building
@@ -51,7 +53,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS at both levels is signed off.
 | `make place LEVEL=orchid_shard` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make shard-views` | the shard's abstract and timing views for the top |
 | `make signoff` | both levels to GDS, sign-off of both, and the project's own checks |
-| `make check-scan`, `check-flat`, `check-targets`, `check-ir` | the project's own checks of what sign-off does not measure (doc/checks.rst) |
+| `make check-scan`, `check-flat`, `check-targets`, `check-ir`, `check-ir-top` | the project's own checks of what sign-off does not measure (doc/checks.rst); `check-ir-top` stands in for sign-off's power and IR checks at the top, which stop on the locked SRAM power limit |
 
 Results go to `build/`, which should be a link to a folder outside the checkout.
 A stage runs again only when the content of one of its inputs changes.
@@ -76,11 +78,13 @@ Closed so far:
 - synthesis, floorplan, power grid, scan and placement at both levels, meeting setup at SS with ideal clocks
 - the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed to GDS with no router marker and run through sign-off, decks apart
 - RTL freeze
+- the top's equiv, rtl and structure checks, and an own stand-in for the top's IR drop
 
 Open:
 
-- the top's timing after its ECO: a second ECO round on the final database, since the full reroute undid the first round's repairs; the cause of DRT-1231 in the ECO's incremental route
-- a top that passes sign-off: slack, slew, the shard scan_in pins, the unread evt_data[2:0], the top's power and IR drop (a tool item), and the decks
-- flat timing on extracted parasitics and the IR maps of the hot spots
+- the top's hold at FF (-23.2 ps, 78 endpoints), which needs new buffers, most of them in the crowded west channel, where the ingress FIFO's rows and 1,372 hold buffers stand; both incremental routes of such rounds stopped with DRT-1231 on row flops
+- six slew misses on the FIFO's ``head_event`` nets, whose drivers are SLVT already
+- the top's clock skew and insertion through the hierarchy (213.1 ps and 656.1 ps against 100 ps and 595 ps on commit c07ed9c)
+- the top's power and IR drop in sign-off (a tool item), and the decks on the top's newest GDS
 
 Every miss stands in `signoff/pending` with its reason.
