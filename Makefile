@@ -8,9 +8,11 @@ LEVELS := orchid_shard orchid_top
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-# The last ECO round of each level, which the final stage takes.
+# The last ECO round of each level, which the final stage takes. The top's
+# second round (6_5_eco) stops in its detailed route with DRT-1231, so the
+# top's final stage takes its first round until that is cured.
 ECO_LAST_orchid_shard := 6_4_eco
-ECO_LAST_orchid_top := 6_5_eco
+ECO_LAST_orchid_top := 6_4_eco
 
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.

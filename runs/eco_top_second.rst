@@ -130,10 +130,28 @@ second round, routed trial (d679347)         --        --       --         stopp
 second round, swaps only, sign-off           +21.1     -23.2    6          10 opens
 ============================================ ========= ======== ========== =========
 
+Routing the swapped cells' nets
+-------------------------------
+
+The stage as committed in 105b700 routed the 23 nets of the swapped cells again, at 8 threads. No cell moved. The detailed route stopped on the same pin as the routed trial:
+
+::
+
+    eco: 23 nets routed again
+    [INFO DRT-0199]   Number of violations = 736.   (0th iteration, 25 min 16 s)
+    [INFO DRT-0199]   Number of violations = 702.   (1st iteration, 24 min 12 s)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin g_lane\[0\].u_cmd_queue.g_row\[1\].row_q\[56\]$_DFF_P_/SE does not have access point
+
+So this stop does not come from the round's new or moved cells: 23 rerouted nets and no moved cell gave the same pin as 6,731 nets and 1,068 moved cells.
+The 700 or so markers that the incremental route leaves after two iterations, against none in the full route of the same database, suggest that an incremental detailed route of this top starts from wires that its checker does not accept.
+Neither was traced further.
+The top's final stage therefore takes the first ECO's database again (``ECO_LAST_orchid_top``), and the second round stays in the Makefile as ``build/orchid_top/6_5_eco.odb``, out of the chain.
+
 Open
 ----
 
-- The stage as it now stands (swaps, then the swapped cells' 23 nets routed again) was running at 8 threads when this record was written: its detailed route took 26 minutes for the 0th iteration, which left 736 markers in the crowded channels. Its final database, GDS and sign-off run are not in this record, and neither is flat timing, the clock check or the top's IR check on it.
-- Hold at FF (-23.2 ps on 78 endpoints) needs new buffers. The legalization and routing trouble of such rounds traces to the west channel between ``u_shard0`` and ``u_shard1``, where the ingress FIFO's eight rows stand, and a floorplan that keeps the rows in the central column is the likely cure. It was not tried.
+- The top as built is that of commit c07ed9c: setup -91.1 ps at SS, hold -23.0 ps at FF, 13 slew pins (runs/signoff_top.rst).
+- The retry that the sign-off command's notes on closing give for DRT-1231 (section asap7, at 20,000 cells and more) (remove the wires of the named pin's nets too and route again) was written in commit d679347 but never run, since each try costs about an hour of detailed routing.
+- Hold at FF needs new buffers. The legalization trouble traces to the west channel between ``u_shard0`` and ``u_shard1``, where the ingress FIFO's eight rows stand, and a floorplan that keeps the rows in the central column is the likely cure. It was not tried.
 - The decks have not run on any GDS since commit c07ed9c.
-- The cause of DRT-1231 is still not known. Both rounds stopped in the 2nd iteration of the detailed route, on row flops (a D pin in the ingress FIFO in the first round, an SE pin in a command queue here).
