@@ -283,11 +283,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # SECOND ECO ROUND
 # The top's first ECO is routed again from scratch when its detailed route
 # stops, which undoes part of its repairs, so the top takes a second round on
-# that routed database. It only swaps threshold voltages.
-build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
+# that routed database: repair on its extraction, then a detailed route of
+# every signal net along the guides that the repair keeps.
+build/orchid_top/6_5_eco_placed.stamp: build/orchid_top/6_4_eco.odb FORCE
 	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_second.tcl
 
+build/orchid_top/6_5_eco_placed.odb: build/orchid_top/6_5_eco_placed.stamp
+	$(call run,build/orchid_top/6_5_eco_placed.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
+
+build/orchid_top/6_5_eco.stamp: build/orchid_top/6_5_eco_placed.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_second_route.tcl
+
 build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp
-	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
+	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second_route.tcl)
 
 FORCE:
