@@ -9,10 +9,10 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The last ECO round of each level, which the final stage takes. The top's
-# second round (6_5_eco) stops in its detailed route with DRT-1231, so the
-# top's final stage takes its first round until that is cured.
+# second round (6_5_eco) only swaps threshold voltages on the first round's
+# routed database.
 ECO_LAST_orchid_shard := 6_4_eco
-ECO_LAST_orchid_top := 6_4_eco
+ECO_LAST_orchid_top := 6_5_eco
 
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.
@@ -283,18 +283,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # SECOND ECO ROUND
 # The top's first ECO is routed again from scratch when its detailed route
 # stops, which undoes part of its repairs, so the top takes a second round on
-# that routed database: repair on its extraction, then a detailed route of
-# every signal net along the guides that the repair keeps.
-build/orchid_top/6_5_eco_placed.stamp: build/orchid_top/6_4_eco.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_second.tcl
-
-build/orchid_top/6_5_eco_placed.odb: build/orchid_top/6_5_eco_placed.stamp
-	$(call run,build/orchid_top/6_5_eco_placed.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
-
-build/orchid_top/6_5_eco.stamp: build/orchid_top/6_5_eco_placed.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_second_route.tcl
+# that routed database. It only swaps threshold voltages: one session plans
+# the swaps, and another applies them to the routed database.
+build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_second.tcl flow/eco_second_apply.tcl
 
 build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp
-	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second_route.tcl)
+	$(call run,build/orchid_top/6_5_eco_plan.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
+	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second_apply.tcl)
 
 FORCE:

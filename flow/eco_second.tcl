@@ -1,98 +1,216 @@
 source flow/corners.tcl
-source flow/eco_route.tcl
 
-# A second round on the first ECO's routed database, for the top: slew, setup
-# and hold repair on its extraction. flow/eco_second_route.tcl then routes the
-# result. An incremental detailed route of this top stopped three times with
-# DRT-1231, so every signal net is routed again there, along the guides that
-# this stage keeps (run record 'Top's second ECO round').
-
-# Legalization first holds the old cells in place, as in the first round.
-# Where a new cell then finds no legal place, every cell may move apart from
-# those on a clock net, so that the clock's sinks, and with them its guides,
-# stay as they were.
-proc legalize_with_moves {changed} {
-  set block [ord::get_db_block]
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  if {![catch {legalize_changes $changed}]} {
-    return {}
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]} {
-      $inst setPlacementStatus [lindex [dict get $places $name] 3]
-    }
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          $inst setPlacementStatus LOCKED
-          lappend held $inst
-          break
-        }
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [lrange [dict get $places $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-      lappend moved $inst
-    }
-  }
-  return $moved
-}
-
+# A second round on the first ECO's routed database, for the top, that only
+# changes threshold voltages. The kit's three flavours of a cell share its
+# footprint and pins, so no cell moves and no wire changes. Every round that
+# put new cells into this top and routed them again failed: the incremental
+# detailed routes stopped with DRT-1231, and a full route along the kept
+# guides gave the touched nets detours of hundreds of um (run record 'Top's
+# second ECO round').
+#
+# This session only plans the swaps, with the resizer and the timer, and
+# writes them to 6_5_eco_swaps.tcl. flow/eco_second_apply.tcl applies them to
+# the routed database in a session of its own, so that no router state of
+# this one reaches the saved database: a first version that saved its swapped
+# database here lost the swapped cells' wires.
 open_built_stage 6_4_eco $build_dir/6_4_eco.spef
 set block [ord::get_db_block]
 report_corners "after the first ECO"
 report_clock_arrivals clk
 
-# REPAIR
-# Setup repair may take out buffers, among them hold buffers of the first round
-# that the new wires made too slow; hold repair follows, so that a buffer taken
-# out where hold needs it is put back. Hold keeps a margin of its own here: the
-# kept guides should bring the new wires close to the old, but not exactly.
-set second_setup_margin 10
-set second_hold_margin 10
-set before [cell_masters]
-global_route -start_incremental
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $second_setup_margin -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $second_hold_margin -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+proc masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+set before [masters]
 
-set changed [changed_cells $before]
-set removed 0
-dict for {name master} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+proc flavour_base {master} {
+  return [regsub {_(R|L|SL)$} $master ""]
+}
+proc flavour {master vt} {
+  return "[flavour_base $master]_$vt"
+}
+proc swap {inst master} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
+proc setup_wns {} {
+  return [sta::worst_slack -max -scene SS]
+}
+proc hold_state {} {
+  return [list [sta::worst_slack -min -scene FF] [sta::total_negative_slack -min -scene FF] \
+    [sta::worst_slack -min -scene SS]]
+}
+
+# HOLD BY CLOCK SKEW
+# The hold misses are from registers on the free clock into registers behind a
+# row clock gate, whose clock comes 50 ps later at FF. A faster flavour for the
+# gate and the buffers below it brings that clock earlier. Each swap stands only
+# if it lowers the total hold miss at FF, adds no setup miss at SS (the total
+# stays, and the worst stays above the smaller of its value and 10 ps), and
+# keeps hold at SS met.
+
+# The clock cells that drive a pin's clock, from the pin up to the port.
+proc clock_path {iterm} {
+  set cells {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input CLK
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input A
+    } else {
+      break
+    }
+    lappend cells $inst
+    set iterm [$inst findITerm $input]
+  }
+  return $cells
+}
+
+# The swaps are judged in functional operation, as sign-off's func mode times
+# them: the scan enable and test mode held at 0. Hold at the scan inputs is
+# still timed there. Shift is timed again at the end.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The swaps come before the setup repair, which needs the global router
+# started and then reroutes each changed cell's nets globally, so that every
+# evaluation here would cost a global route.
+set setup_floor [expr {min([setup_wns], 10.0)}]
+set setup_total [sta::total_negative_slack -max -scene SS]
+set state [hold_state]
+puts [format "eco: before the skew swaps, setup %.1f ps (total %.1f, floor %.1f), FF hold %.1f ps (total %.1f), SS hold %.1f ps" \
+  [setup_wns] $setup_total $setup_floor {*}$state]
+set tried [dict create]
+set accepted 0
+set evaluated 0
+foreach round {1 2 3} {
+  # The pairs of registers are read before any swap, since a swap makes the
+  # timer's paths stale.
+  set pairs {}
+  foreach path [find_timing_paths -path_delay min -scene FF -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$end_cell ne "" && $start_cell ne ""} {
+      lappend pairs [list [sta::sta_to_db_inst $end_cell] [sta::sta_to_db_inst $start_cell]]
+    }
+  }
+  if {![llength $pairs]} {
+    break
+  }
+  foreach pair $pairs {
+    lassign $pair capture launch
+    if {$capture eq "NULL" || $launch eq "NULL" || [$capture findITerm CLK] eq "NULL" || [$launch findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set launch_cells [clock_path [$launch findITerm CLK]]
+    foreach cell [clock_path [$capture findITerm CLK]] {
+      if {[lsearch -exact $launch_cells $cell] >= 0 || [dict exists $tried [$cell getName]]} {
+        continue
+      }
+      dict set tried [$cell getName] 1
+      set master [[$cell getMaster] getName]
+      set fast [flavour $master SL]
+      if {$fast eq $master} {
+        continue
+      }
+      swap $cell $fast
+      incr evaluated
+      if {$evaluated % 50 == 0} {
+        puts "eco: $evaluated swaps tried, $accepted stand"
+      }
+      set new [hold_state]
+      if {[lindex $new 1] > [lindex $state 1] + 0.05 && [setup_wns] >= $setup_floor
+          && [sta::total_negative_slack -max -scene SS] >= $setup_total - 0.05
+          && [lindex $new 2] >= min(0.0, [lindex $state 2])} {
+        set state $new
+        incr accepted
+      } else {
+        swap $cell $master
+      }
+    }
+  }
+  puts [format "eco: skew round %d, %d of %d swaps stand, FF hold %.1f ps (total %.1f), SS hold %.1f ps, setup %.1f ps" \
+    $round $accepted $evaluated {*}$state [setup_wns]]
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The SDC counts the port budgets from the registers' mean clock arrival, which
+# the swaps moved, so it is read again before the setup repair.
+read_constraints
+set_propagated_clock [all_clocks]
+report_corners "after the skew swaps, with the port budgets counted again"
+
+# The resizer needs the global router started, or it crashed in addDirtyNet.
+global_route -start_incremental
+
+# SETUP
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# SLEW
+# The driver of each net over the slew limit takes the fastest flavour.
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+  if {[get_property $pin direction] eq "output"} {
+    set drivers $pin
+  } else {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  foreach driver $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[flavour $master SL] ne $master} {
+      swap $inst [flavour $master SL]
+      puts "eco: [$inst getName] $master to [flavour $master SL] for slew"
+    }
   }
 }
-puts "eco: [llength $changed] new or resized cells, $removed cells removed"
 
-# LEGALIZE AND GUIDE
-set moved [legalize_with_moves $changed]
-puts "eco: [llength $moved] cells moved in legalization"
-set touched [concat $changed $moved]
-set rerouted [cell_nets $touched]
-destroy_wires $rerouted
-puts "eco: [dict size $rerouted] nets get new guides"
-# The incremental global route of these nets, in the crowded west channel,
-# ran for over half an hour at the default 50 congestion iterations. Five
-# iterations end it in minutes, and the detailed router takes the rest.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-report_corners "after repair, on the kept extraction and the new guides"
-tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-puts "eco: [llength [regexp -all -line -inline {\(VIOLATED\)$} $slew_report]] pins over the slew limit"
-
-save_stage 6_5_eco_placed
+# CHANGES
+set changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    error "the round added $name, which a swap of flavour cannot"
+  }
+  set old [dict get $before $name]
+  if {$old ne $master} {
+    if {[flavour_base $old] ne [flavour_base $master]} {
+      error "$name changed from $old to $master, not only in flavour"
+    }
+    lappend changes [list $name $master]
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "the round removed cells, which a swap of flavour cannot"
+}
+set out [open $build_dir/6_5_eco_swaps.tcl w]
+puts $out "# Generated by flow/eco_second.tcl: cell and new master of each swap of flavour."
+foreach change $changes {
+  puts $out [list {*}$change]
+}
+close $out
+puts "eco: [llength $changes] cells change flavour"
+report_corners "after the swaps, on the first ECO's extraction"

@@ -148,6 +148,80 @@ The 700 or so markers that the incremental route leaves after two iterations, ag
 Neither was traced further.
 The top's final stage therefore takes the first ECO's database again (``ECO_LAST_orchid_top``), and the second round stays in the Makefile as ``build/orchid_top/6_5_eco.odb``, out of the chain.
 
+Repair and a full route along the kept guides
+---------------------------------------------
+
+A trial (commit 3f39f6b) took the round back to new cells and routed every signal net again, so that no incremental detailed route was needed.
+The repair ran on the first ECO's extraction, from its own log (``build/orchid_top/6_5_eco_placed.log`` of that commit):
+
+- ``repair_design`` put 15 buffers on 10 nets, and setup repair at a 10 ps margin resized 10 cells (8 Vt swaps, 2 up), to +16.5 ps at SS.
+- Hold repair at a 10 ps margin found 265 endpoints and put in 250 buffers.
+- With the old cells held, 38 of the 272 new or resized cells found no legal place. With every cell but those on a clock net free, 1,485 cells moved (at most 16.3 um), and the 2,154 nets on the touched cells got new guides from an incremental global route at five congestion iterations with congestion allowed (GRT-0115).
+- Timed on the first ECO's extraction and the new guides: setup +16.5 ps at SS, hold +10.1 ps at FF, 7 slew pins.
+
+Then 27,271 signal nets, the clock's too, lost their wires, and the detailed route took the kept guides (8 threads, 1 h 27 min, alongside the trial below):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 9409.   (0th iteration)
+    [INFO DRT-0199]   Number of violations = 1114.   (1st)
+    [INFO DRT-0199]   Number of violations = 632.    (2nd)
+    [INFO DRT-0199]   Number of violations = 8.      (3rd)
+    [INFO DRT-0199]   Number of violations = 0.      (4th)
+
+So the full route ended clean, with no DRT-1231. But its extraction read:
+
+::
+
+    == after the second ECO
+    SS setup -7541.0 ps (total -310220.5) hold 19.1 ps (total 0.0)
+    FF setup -5419.4 ps (total -221729.2) hold -15.1 ps (total -1234.9)
+
+with 303 pins over the slew limit, worst ``hold14773/A`` at 5.79 ns.
+The worst path runs from ``u_ingress.channel_event_q[50]`` through three of the new hold buffers to ``u_ingress.g_row[5].row_q[50]``, each stage driving 135 to 162 fF.
+A session on the repaired database before its route found 69 guides on the first net of that path (``_06817_``), whose boxes add up to 904 um, from a register at x = 9.0 um, y = 135.8 um in the west channel.
+So the incremental global route, with congestion allowed, sent the touched nets round the crowded channel, and the detailed route followed the guides.
+
+A second trial kept the wires of the 1,324 clock nets, so that the tree's arrivals would stay those that hold was repaired against, and routed the other 25,947 nets along the same guides at 6 threads.
+It read 10,510 markers after its 0th iteration and 7,524 at 30% of its 1st, against 1,114 at the end of the first trial's 1st, and was stopped. It had the same detoured guides.
+
+The trial is left out of the flow. A full global route from scratch would give sane guides, but the first ECO's full route shows what that costs: it moved the tree's arrivals and undid hold (Top routing).
+
+
+Threshold voltages and clock skew
+---------------------------------
+
+The round that the flow now takes (flow/eco_second.tcl and flow/eco_second_apply.tcl, stage ``6_5_eco``) adds no cell and changes no wire.
+One session plans swaps of flavour on the first ECO's routed database and its extraction, and writes them to ``6_5_eco_swaps.tcl`` (generated, in the build folder); a second session applies them to the database with ``dbInst::swapMaster``, with no router running, checks that every net keeps its wire with the same entries, and extracts again.
+
+Hold is repaired by clock skew. Every hold miss at FF ran from a register on the free clock into a register behind a row clock gate, whose clock came about 50 ps later at FF: for the worst, ``u_ingress.channel_event_q[94]`` to ``u_ingress.g_row[5].row_q[35]``/SI, the launch clock arrived at 309.9 ps and the capture clock at 367.4 ps.
+For each missing pair, the clock cells that only the capturing register's clock passes are tried in the fastest flavour, one at a time. A swap stands only if it lowers the total hold miss at FF, adds no setup miss at SS and keeps hold at SS met, all judged with the scan enable held at 0 as in sign-off's func mode.
+A probe had shown that the SLVT flavour for the gate of row 5 and its 32 buffers took the worst miss from -23.0 to -12.1 ps.
+
+From the round's logs (8 threads):
+
+::
+
+    == after the first ECO
+    SS setup -89.5 ps (total -89.5) hold 16.3 ps (total 0.0)
+    FF setup 139.6 ps (total 0.0) hold -23.0 ps (total -302.8)
+    eco: skew round 1, 13 of 195 swaps stand, FF hold -0.4 ps (total -0.4), SS hold 20.3 ps, setup -33.9 ps
+    == after the skew swaps, with the port budgets counted again
+    SS setup -64.7 ps (total -64.7) hold 23.6 ps (total 0.0)
+    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+    eco: 21 cells change flavour
+    == after the second ECO                       (on its own extraction)
+    SS setup -3.3 ps (total -3.3) hold 23.6 ps (total 0.0)
+    FF setup 159.8 ps (total 0.0) hold -0.4 ps (total -0.4)
+    SS clock clk: 6550 registers, latency 528.1 mean, 479.4 to 562.3
+
+- 13 clock cells took the SLVT flavour: the gate subtree of ``u_ingress`` row 5 (4 buffers) and the free tree's upper buffers ahead of the row gates (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, ``delaybuf_37_clk`` to ``delaybuf_42_clk``, ``clkbuf_leaf_0_clk``). The mean arrival at SS fell from 551.3 to 528.1 ps.
+- The SDC counts the port budgets from the registers' mean arrival, so the input path ``evt_valid`` to ``u_ingress.capture_valid_q`` lost about 23 ps with it. The round reads the SDC again after the skew swaps, and the setup repair (``vt_swap`` only) then swapped 4 cells of that path.
+- The drivers of 4 nets over the slew limit took the SLVT flavour. The 6 ``stage3_event_q`` D pins behind the FIFO's ``head_event`` nets still break it (worst 406.4 ps), since their OR4 drivers are SLVT already.
+- Setup read +14.9 ps in the planning session and -3.3 ps on the extraction of the swapped database. The planning session times the nets of the cells that the resizer swaps from the global router's estimate, since it must start the router; that gap was not traced further.
+- A third pass that slows the launching register's clock cells (RVT) was written and started in a trial folder, and stopped unfinished for time; it is not in the flow.
+
+
 Open
 ----
 
