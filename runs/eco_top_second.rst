@@ -2,7 +2,7 @@ Top's second ECO round
 ======================
 
 The top's final database of commit c07ed9c came from a full reroute of its first ECO, which undid most of that ECO's repairs (Top routing).
-A second ECO round, flow/eco_second.tcl, now repairs the routed database of the first and routes only what it changes.
+A second ECO round repairs the routed database of the first. This record follows its versions, up to the one that the flow takes since commit 207dd02, which swaps threshold voltages only.
 
 Starting point
 --------------
@@ -32,7 +32,7 @@ Even the 155 cells of the 5 ps round did not all fit: with the old cells held in
 All 23 stand at x = 2.5 to 89 um, y = 134.5 to 147 um, in or at the mouth of the 8 um channel between ``u_shard0`` and ``u_shard1``.
 A probe of the final database of commit c07ed9c counted 3,613 cells in that channel (626 um2 of its 1,375 um2), 1,372 of them hold buffers and 915 of ``u_ingress``, among them the eight rows of the event FIFO.
 Both stops of the first ECO's incremental route with DRT-1231 were on D pins of those rows.
-The layout picture of the top (runs/routing_top.png, from the final database of commit c07ed9c, whose cells and wires this round keeps) shows that channel as the dense band between the two west shards.
+The layout picture of the top (runs/routing_top.png, now from the final database of commit 207dd02, whose cells and wires are those of commit c07ed9c) shows that channel as the dense band between the two west shards.
 
 When legalization with the old cells held fails, the round now lets every cell move apart from those on a clock net, and routes the nets of every cell that moved again.
 The first trial also let clock cells move, and the incremental global route then dropped the non-default rule of a clock net (GRT-0273) and ran for over half an hour; it was stopped.
@@ -75,7 +75,7 @@ The setup repair takes only ``vt_swap`` moves, and the driver of every net over 
     eco: 10 cells changed flavour
 
 The six setup swaps are the path from ``evt_valid``: ``input4964``, ``hold15265``, ``hold15266``, ``wire15261`` and ``_24996_`` to SLVT, and ``hold6340``.
-Hold cannot be repaired this way, since the buffers on the failing paths are already the slowest flavour.
+In that version hold was not repaired, since the buffers on the failing paths are already the slowest flavour; the round of commit 207dd02 repairs it on the clock side (below).
 Six pins still break the slew limit, all D pins of ``u_event_pipe.stage3_event_q``. Each is driven by an SLVT OR4x1 of the FIFO's read select over a long ``head_event`` net (read in a session on the round's database).
 
 A first version saved the swapped database as it was, on the reading that a swap of flavour needs no new wires.
@@ -218,14 +218,46 @@ From the round's logs (8 threads):
 - 13 clock cells took the SLVT flavour: the gate subtree of ``u_ingress`` row 5 (4 buffers) and the free tree's upper buffers ahead of the row gates (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, ``delaybuf_37_clk`` to ``delaybuf_42_clk``, ``clkbuf_leaf_0_clk``). The mean arrival at SS fell from 551.3 to 528.1 ps.
 - The SDC counts the port budgets from the registers' mean arrival, so the input path ``evt_valid`` to ``u_ingress.capture_valid_q`` lost about 23 ps with it. The round reads the SDC again after the skew swaps, and the setup repair (``vt_swap`` only) then swapped 4 cells of that path.
 - The drivers of 4 nets over the slew limit took the SLVT flavour. The 6 ``stage3_event_q`` D pins behind the FIFO's ``head_event`` nets still break it (worst 406.4 ps), since their OR4 drivers are SLVT already.
-- Setup read +14.9 ps in the planning session and -3.3 ps on the extraction of the swapped database. The planning session times the nets of the cells that the resizer swaps from the global router's estimate, since it must start the router; that gap was not traced further.
+- Setup read +14.9 ps in the planning session and -3.3 ps in the apply session's report on its own extraction, while the final stage's report (+14.9 ps) and sign-off (+13.3 ps) read the same wires as the plan did. The apply session loads both corners at once, the final report one corner a session; the gap was not traced further.
 - A third pass that slows the launching register's clock cells (RVT) was written and started in a trial folder, and stopped unfinished for time; it is not in the flow.
 
+
+Sign-off of the final database
+------------------------------
+
+``make final LEVEL=orchid_top`` (8 threads) took the round's database through fill, the hand-off files, the GDS and the picture (runs/routing_top.png). Its own report (``build/orchid_top/6_final_timing.txt``, one corner a session):
+
+::
+
+    func SS setup 14.9 ps (total 0.0) hold 23.6 ps (total 0.0)
+    func FF setup 172.3 ps (total 0.0) hold -0.4 ps (total -0.4)
+
+``signoff run signoff/orchid_top.toml --only`` every check but drc, lvs and record (folder build/signoff/orchid_top, 10 minutes), on commit 207dd02:
+
+::
+
+    PASS  routing      6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        60 of 63 items passed
+            fail hold/func/FF: -0.000354 ns (at least 0), u_ingress.channel_event_q[94]$_DFF_P_/QN to
+            u_ingress.g_row[5].row_q[35]$_DFF_P_/SI; 1 of 13868 endpoints miss, by 0.000354 ns in all
+            (the same in shift and mbist)
+    OPEN  electrical   16 of 19 items passed
+            fail slew/func/SS: 6 pins over; worst u_event_pipe.stage3_event_q[25]$_DFF_P_/D 0.4064 ns (at most 0.32)
+    OPEN  power        0 of 1 items passed   (the tool item on power.macro_mw)
+    OPEN  ir           0 of 1 items passed
+    SIGNOFF PARTIAL orchid_top (not signed off): 23 passed; open: power, ir, slack, electrical;
+      not applicable: frozen, antenna, rebuilt, faults; not run: drc, lvs, record
+
+Its figures: setup +13.3 ps at SS, +117.9 ps at TT and +172.0 ps at FF; hold +23.6 ps at SS, +14.2 ps at TT and -0.35 ps at FF; clock skew 83.0 ps and port skew 48.7 ps in the top's own registers, mean arrival 528.1 ps at SS; no open net.
+The decks (``--only drc,lvs``) were started on this GDS alongside; their result is not part of this record.
 
 Open
 ----
 
-- The top as built is that of commit c07ed9c: setup -91.1 ps at SS, hold -23.0 ps at FF, 13 slew pins (runs/signoff_top.rst).
-- The retry that the sign-off command's notes on closing give for DRT-1231 (section asap7, at 20,000 cells and more) (remove the wires of the named pin's nets too and route again) was written in commit d679347 but never run, since each try costs about an hour of detailed routing.
-- Hold at FF needs new buffers. The legalization trouble traces to the west channel between ``u_shard0`` and ``u_shard1``, where the ingress FIFO's eight rows stand, and a floorplan that keeps the rows in the central column is the likely cure. It was not tried.
-- The decks have not run on any GDS since commit c07ed9c.
+- Hold at FF misses by 0.35 ps on one endpoint, the scan input of ``u_ingress.g_row[5].row_q[35]``. The launch-side pass (slower flavours on the launching register's clock cells) was not finished, and a hold buffer needs routing.
+- Six slew misses on the ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing too.
+- The cause of DRT-1231 in the incremental routes of this top was not found. A session read a preferred access point on every signal pin of the first ECO's database, those of the three stopped pins included.
+- The apply session's own report reads setup 18 ps worse than the final report and sign-off on the same wires; not traced.
+- A floorplan that keeps the ingress FIFO's rows out of the west channel, the likely cure for the routing trouble, was not tried.
+- The project's IR stand-in and a power run were not run again on this final database.

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker. Its last full sign-off run on a routed database without opens is that of commit c07ed9c (runs/signoff_top.rst): setup misses by 91.1 ps at SS on one input path and hold by 23.0 ps at FF on 80 endpoints, and 13 pins break the slew limit. Since then equiv, rtl and structure pass (commit a728da2), and a second ECO round on the top's routed database (runs/eco_top_second.rst) swaps threshold voltages: in its first version, setup read +21.1 ps at SS and six slew misses remained, but the swapped cells' nets had lost their wires (10 opens). Routing those 23 nets again then stopped with DRT-1231, on the same flop pin as a routed trial of the round that inserted hold buffers, so the top's final stage takes the first ECO's database again and the second round is left out of the flow. The top as built is therefore that of commit c07ed9c. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 207dd02, every check but the decks and the record (runs/eco_top_second.rst), passes 23 checks: setup is met at every corner (+13.3 ps at SS), and hold misses by 0.35 ps at FF on one endpoint; 6 pins break the slew limit. That final takes a second ECO round that only swaps threshold voltages on the routed database, and repairs hold by clock skew: 13 clock cells ahead of the row clock gates' registers in the SLVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit c07ed9c. The decks ran last on the GDS of commit c07ed9c.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -24,6 +24,7 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Top, routed, before its ECO | setup and hold 0 ps | setup +4.8 ps at SS, hold -22.6 ps at SS and -2.8 ps at FF, on the route's extraction | `make route LEVEL=orchid_top`, runs/routing_top.rst | 874898c |
 | Top, final, sign-off | setup and hold 0 ps | setup -91.1 ps at SS, hold -23.0 ps at FF and -8.2 ps at TT | `signoff run signoff/orchid_top.toml --only` all but the decks, runs/signoff_top.rst | c07ed9c |
 | Top, second ECO round, first version, sign-off | setup and hold 0 ps | setup +21.1 ps at SS, hold -23.2 ps at FF and -8.4 ps at TT, 6 slew misses, on a database with 10 open nets | same, runs/eco_top_second.rst | d679347 build, stage of this commit before its reroute |
+| Top, final, second ECO round (flavour swaps only), sign-off | setup and hold 0 ps | setup +13.3 ps at SS, hold -0.35 ps at FF on 1 endpoint, +14.2 ps at TT; 6 slew misses | `signoff run signoff/orchid_top.toml --only` all but the decks and the record, runs/eco_top_second.rst | 207dd02 |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -82,8 +83,8 @@ Closed so far:
 
 Open:
 
-- the top's slack as built (setup -91.1 ps at SS, hold -23.0 ps at FF), and the DRT-1231 stop that keeps the second ECO round out of the flow; hold at FF needs new buffers, most of them in the crowded west channel, where the ingress FIFO's rows and 1,372 hold buffers stand; both incremental routes of such rounds stopped with DRT-1231 on row flops
-- 13 slew misses as built, 6 of them on the FIFO's ``head_event`` nets, whose drivers the round found SLVT already
+- the top's hold as built (-0.35 ps at FF on one endpoint, commit 207dd02): the second ECO round swaps flavours only, since every round that added cells stopped in routing (DRT-1231 in incremental routes, detoured guides in a full route along the kept guides)
+- 6 slew misses, on the FIFO's ``head_event`` nets, whose drivers are SLVT already
 - the top's clock skew and insertion through the hierarchy (213.1 ps and 656.1 ps against 100 ps and 595 ps on commit c07ed9c)
 - the top's power and IR drop in sign-off (a tool item), and the decks on the top's newest GDS
 
