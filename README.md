@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 207dd02, every check but the decks and the record (runs/eco_top_second.rst), passes 23 checks: setup is met at every corner (+13.3 ps at SS), and hold misses by 0.35 ps at FF on one endpoint; 6 pins break the slew limit. That final takes a second ECO round that only swaps threshold voltages on the routed database, and repairs hold by clock skew: 13 clock cells ahead of the row clock gates' registers in the SLVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit c07ed9c. On the GDS of commit 207dd02, LVS passes; DRC was still running when these figures were committed, so the last DRC result is that of commit c07ed9c. Flat timing of both netlists reads setup -21.9 ps at SS on the input path and hold -0.3 ps at FF, and the clock spread through the hierarchy widened to 245.8 ps.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 207dd02, every check but the decks and the record (runs/eco_top_second.rst), passes 23 checks: setup is met at every corner (+13.3 ps at SS), and hold misses by 0.35 ps at FF on one endpoint; 6 pins break the slew limit. That final takes a second ECO round that only swaps threshold voltages on the routed database, and repairs hold by clock skew: 13 clock cells ahead of the row clock gates' registers in the SLVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit c07ed9c. On the GDS of commit 207dd02 the decks pass (LVS, and DRC on 227 of the die's 1,134 windows). Flat timing of both netlists reads setup -21.9 ps at SS on the input path and hold -0.3 ps at FF, and the clock spread through the hierarchy widened to 245.8 ps.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -88,6 +88,6 @@ Open:
 - the top's hold as built (-0.35 ps at FF on one endpoint, commit 207dd02): the second ECO round swaps flavours only, since every round that added cells stopped in routing (DRT-1231 in incremental routes, detoured guides in a full route along the kept guides)
 - 6 slew misses, on the FIFO's ``head_event`` nets, whose drivers are SLVT already
 - the top's clock skew and insertion through the hierarchy (245.8 ps and 642.5 ps against 100 ps and 595 ps on commit 207dd02), and flat timing (setup -21.9 ps at SS)
-- the top's power and IR drop in sign-off (a tool item), and the decks on the top's newest GDS
+- the top's power and IR drop in sign-off (a tool item)
 
 Every miss stands in `signoff/pending` with its reason.
