@@ -99,47 +99,73 @@ set state [hold_state]
 puts [format "eco: before the skew swaps, setup %.1f ps (total %.1f, floor %.1f), FF hold %.1f ps (total %.1f), SS hold %.1f ps" \
   [setup_wns] $setup_total $setup_floor {*}$state]
 set tried [dict create]
-set accepted 0
-set evaluated 0
-foreach round {1 2 3} {
-  # The pairs of registers are read before any swap, since a swap makes the
-  # timer's paths stale.
+
+# The pairs of registers with a hold slack at FF under slack_max, capture
+# first. They are read before any swap, since a swap makes the timer's paths
+# stale.
+proc hold_pairs {slack_max} {
   set pairs {}
-  foreach path [find_timing_paths -path_delay min -scene FF -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -scene FF -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
     set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
     if {$end_cell ne "" && $start_cell ne ""} {
-      lappend pairs [list [sta::sta_to_db_inst $end_cell] [sta::sta_to_db_inst $start_cell]]
+      set pair [list [sta::sta_to_db_inst $end_cell] [sta::sta_to_db_inst $start_cell]]
+      if {"NULL" ni $pair && [[lindex $pair 0] findITerm CLK] ne "NULL" && [[lindex $pair 1] findITerm CLK] ne "NULL"} {
+        lappend pairs $pair
+      }
     }
   }
-  if {![llength $pairs]} {
-    break
+  return $pairs
+}
+
+# Whether a swap on the given side stands, from the hold state after it. On
+# either side it adds no setup miss at SS (the total stays, and the worst stays
+# above the floor) and keeps hold at SS met.
+proc swap_stands {side new} {
+  global state setup_floor setup_total slew_misses
+  if {[setup_wns] < $setup_floor || [sta::total_negative_slack -max -scene SS] < $setup_total - 0.05
+      || [lindex $new 2] < min(0.0, [lindex $state 2])} {
+    return 0
   }
+  if {$side eq "capture"} {
+    return [expr {[lindex $new 1] > [lindex $state 1] + 0.05}]
+  }
+  return [expr {[lindex $new 0] >= [lindex $state 0] + 0.05 && [lindex $new 1] >= [lindex $state 1] - 0.05
+    && [sta::max_slew_violation_count] <= $slew_misses}]
+}
+
+# One pass over the pairs: each clock cell that only the given side's register
+# passes takes the flavour vt, and keeps it if the swap stands. Returns the
+# swaps that stand and those tried.
+proc clock_swaps {side vt pairs} {
+  global state tried
+  set accepted 0
+  set evaluated 0
   foreach pair $pairs {
     lassign $pair capture launch
-    if {$capture eq "NULL" || $launch eq "NULL" || [$capture findITerm CLK] eq "NULL" || [$launch findITerm CLK] eq "NULL"} {
-      continue
+    if {$side eq "capture"} {
+      lassign [list $capture $launch] own other
+    } else {
+      lassign [list $launch $capture] own other
     }
-    set launch_cells [clock_path [$launch findITerm CLK]]
-    foreach cell [clock_path [$capture findITerm CLK]] {
-      if {[lsearch -exact $launch_cells $cell] >= 0 || [dict exists $tried [$cell getName]]} {
+    set other_cells [clock_path [$other findITerm CLK]]
+    foreach cell [clock_path [$own findITerm CLK]] {
+      if {[lsearch -exact $other_cells $cell] >= 0 || [dict exists $tried $side,[$cell getName]]} {
         continue
       }
-      dict set tried [$cell getName] 1
+      dict set tried $side,[$cell getName] 1
       set master [[$cell getMaster] getName]
-      set fast [flavour $master SL]
-      if {$fast eq $master} {
+      set target [flavour $master $vt]
+      if {$target eq $master} {
         continue
       }
-      swap $cell $fast
+      swap $cell $target
       incr evaluated
       if {$evaluated % 50 == 0} {
-        puts "eco: $evaluated swaps tried, $accepted stand"
+        puts "eco: $side side, $evaluated swaps tried, $accepted stand"
       }
       set new [hold_state]
-      if {[lindex $new 1] > [lindex $state 1] + 0.05 && [setup_wns] >= $setup_floor
-          && [sta::total_negative_slack -max -scene SS] >= $setup_total - 0.05
-          && [lindex $new 2] >= min(0.0, [lindex $state 2])} {
+      if {[swap_stands $side $new]} {
         set state $new
         incr accepted
       } else {
@@ -147,8 +173,43 @@ foreach round {1 2 3} {
       }
     }
   }
+  return [list $accepted $evaluated]
+}
+
+set accepted 0
+set evaluated 0
+foreach round {1 2 3} {
+  set pairs [hold_pairs 0]
+  if {![llength $pairs]} {
+    break
+  }
+  lassign [clock_swaps capture SL $pairs] round_accepted round_evaluated
+  incr accepted $round_accepted
+  incr evaluated $round_evaluated
   puts [format "eco: skew round %d, %d of %d swaps stand, FF hold %.1f ps (total %.1f), SS hold %.1f ps, setup %.1f ps" \
     $round $accepted $evaluated {*}$state [setup_wns]]
+}
+
+# HOLD BY A LATER LAUNCH
+# A pair that the capture side left under the target of 2 ps, which covers the
+# timers' differences between this session and sign-off, has its launching
+# register's clock brought later: the clock cells that only the launch passes
+# take the slowest flavour. A swap stands by the same rules as above, if it
+# raises the worst hold slack at FF by 0.05 ps or more, and if it adds no slew
+# miss, since a slower clock buffer gives a slower edge.
+set hold_target 2.0
+set slew_misses [sta::max_slew_violation_count]
+foreach round {1 2 3} {
+  set pairs [hold_pairs $hold_target]
+  if {![llength $pairs]} {
+    break
+  }
+  lassign [clock_swaps launch R $pairs] round_accepted round_evaluated
+  puts [format "eco: launch round %d, %d of %d swaps stand, FF hold %.1f ps (total %.1f), SS hold %.1f ps, setup %.1f ps" \
+    $round $round_accepted $round_evaluated {*}$state [setup_wns]]
+  if {!$round_accepted || [lindex $state 0] >= $hold_target} {
+    break
+  }
 }
 
 unset_case_analysis [get_ports {scan_en test_mode}]
