@@ -219,8 +219,33 @@ From the round's logs (8 threads):
 - The SDC counts the port budgets from the registers' mean arrival, so the input path ``evt_valid`` to ``u_ingress.capture_valid_q`` lost about 23 ps with it. The round reads the SDC again after the skew swaps, and the setup repair (``vt_swap`` only) then swapped 4 cells of that path.
 - The drivers of 4 nets over the slew limit took the SLVT flavour. The 6 ``stage3_event_q`` D pins behind the FIFO's ``head_event`` nets still break it (worst 406.4 ps), since their OR4 drivers are SLVT already.
 - Setup read +14.9 ps in the planning session and -3.3 ps in the apply session's report on its own extraction, while the final stage's report (+14.9 ps) and sign-off (+13.3 ps) read the same wires as the plan did. The apply session loads both corners at once, the final report one corner a session; the gap was not traced further.
-- A third pass that slows the launching register's clock cells (RVT) was written and started in a trial folder, and stopped unfinished for time; it is not in the flow.
+- A third pass that slows the launching register's clock cells (RVT) was written and started in a trial folder, and stopped unfinished for time; commit 377c84d put it in the flow (next section).
 
+
+Launch-side swaps
+-----------------
+
+Commit 377c84d adds a pass to the round, after the capture-side rounds and before the SDC is read again.
+Each pair whose hold slack at FF stays under 2 ps (a target that covers the small differences between the planning session's timer and sign-off's, 0.05 ps on the last miss) has its launching register's clock brought later: each clock cell that only the launch passes tries the RVT flavour, one at a time.
+A swap stands if it raises the worst hold slack at FF by 0.05 ps or more, keeps the total hold miss, keeps setup at SS above the floor and its total, keeps hold at SS met, and adds no pin over the slew limit.
+Both passes now share one procedure, and the rebuilt round wrote the same swap list as the first version of the pass.
+
+From the round's planning log (8 threads):
+
+::
+
+    eco: skew round 1, 13 of 195 swaps stand, FF hold -0.4 ps (total -0.4), SS hold 20.3 ps, setup -33.9 ps
+    eco: launch round 1, 3 of 26 swaps stand, FF hold 2.4 ps (total 0.0), SS hold 9.1 ps, setup -24.4 ps
+    == after the skew swaps, with the port budgets counted again
+    SS setup -56.0 ps (total -56.0) hold 23.6 ps (total 0.0)
+    FF setup 148.2 ps (total 0.0) hold 2.8 ps (total 0.0)
+    eco: 23 cells change flavour
+    == after the swaps, on the first ECO's extraction
+    SS setup 11.6 ps (total 0.0) hold 23.6 ps (total 0.0)
+    FF setup 170.6 ps (total 0.0) hold 2.8 ps (total 0.0)
+
+- The three launch swaps are register-tree buffers of the top: ``clkbuf_0_clk_regs``, ``clkbuf_3_2_0_clk_regs`` and ``clkbuf_leaf_12_clk_regs``, which clocks ``u_ingress.channel_event_q[94]``. The first of them sits high in the tree, so the whole register tree below it comes later.
+- The final stage's own report (``build/orchid_top/6_final_timing.txt``) reads ``func SS setup 11.6 ps`` and ``func FF hold 2.8 ps``, with no miss in shift or mbist.
 
 Sign-off of the final database
 ------------------------------
@@ -254,12 +279,42 @@ The decks (``--only drc,lvs``, folder build/signoff/orchid_top_decks) ran on thi
 
 The project's own checks on the same build: ``python3 checks/flat_timing.py`` read ``flat_slack_ps setup -21.9 (func SS) hold -0.3 (func FF)``, worst setup ``evt_valid`` to ``u_ingress.capture_valid_q``; ``python3 checks/clock_tree.py`` read ``clock_skew_ps 245.8 insertion_delay_ps 642.5`` (213.1 and 656.1 on commit c07ed9c), since the SLVT swaps brought the top's free tree earlier against the shards' registers; ``checks/targets.py`` passed (SLVT 22.6% in the shard).
 
+Sign-off with the launch-side swaps
+-----------------------------------
+
+``make final LEVEL=orchid_top`` (8 threads) on commit 377c84d; the picture (runs/routing_top.png) shows the same wires as before, since the round changes none.
+``signoff run signoff/orchid_top.toml --only`` every check but drc, lvs and record (folder build/signoff/orchid_top, 14 minutes beside other runs):
+
+::
+
+    OPEN  power        0 of 1 items passed, 501 s   (the tool item on power.macro_mw)
+    OPEN  ir           0 of 1 items passed, 501 s
+    PASS  parasitics   3 of 3 items passed, 520 s
+    OPEN  electrical   16 of 19 items passed, 520 s
+            fail slew/func/SS: 6 pins over; worst u_event_pipe.stage3_event_q[25]$_DFF_P_/D 0.4064 ns (at most 0.32)
+            (the same in shift and mbist)
+    FAIL  slack        63 of 64 items passed, 521 s
+            fail pending/*: nothing fails under the pending row orchid_top:slack: remove the row
+    PASS  routing      6 of 6 items passed, 828 s
+    SIGNOFF FAIL orchid_top (not signed off): 23 passed; failed: slack; open: power, ir, electrical;
+      not applicable: frozen, antenna, rebuilt, faults; not run: drc, lvs, record
+
+So every timing item passed, and the only failure was the pending row for the hold miss, which is now removed.
+Its figures: setup +9.6 ps at SS, +118.0 ps at TT and +172.5 ps at FF; hold +2.8 ps at FF, +14.2 ps at TT and +23.6 ps at SS, the same in func, shift and mbist; clock skew 96.5 ps and port skew 49.8 ps in the top's own registers (83.0 and 48.7 ps on commit 207dd02), mean arrival 529.2 ps at SS.
+Setup at SS is 3.7 ps below that of commit 207dd02; which of the round's swaps took it was not read.
+
+The decks (``--only drc,lvs``, folder build/signoff/orchid_top_decks) ran on this GDS alongside: ``PASS  lvs  7 of 7 items passed``; DRC had not finished when these figures landed.
+
+The project's own checks on the same build:
+
+- ``make check-flat``: flat timing reads setup -18.4 ps at SS on 1 endpoint (``evt_valid`` to ``u_ingress.capture_valid_q``, func and mbist) and hold +2.8 ps at FF; shift meets both. The top's own sign-off meets that input path: flat timing takes the port budget's reference register from the mean arrival of every register, and picked ``u_shard0/u_order.update_kind_q[0]`` at 598.4 ps, against the top's own mean of 529.2 ps. The clock check reads skew 256.3 ps and insertion 642.5 ps at SS (limits 100 and 595): the top's registers arrive from 446.9 to 612.0 ps, each shard's from about 495 to 642 ps.
+- ``signoff run ... --only power,ir`` (folder build/signoff/top_power) still stops on power.macro_mw, and ``make check-ir-top RUN=build/signoff/top_power`` passes on this database: VDD 5.50 mV and VSS 6.31 mV (1.00% of 0.63 V, against 1.9%), with 12.07 mW in the top's own cells and SRAMs and 121.78 mW with the shards. The maps in runs/ir_top_vdd.png and runs/ir_top_vss.png are from this run.
+
 Open
 ----
 
-- Hold at FF misses by 0.35 ps on one endpoint, the scan input of ``u_ingress.g_row[5].row_q[35]``. The launch-side pass (slower flavours on the launching register's clock cells) was not finished, and a hold buffer needs routing.
-- Six slew misses on the ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing too.
+- Six slew misses on the ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing.
 - The cause of DRT-1231 in the incremental routes of this top was not found. A session read a preferred access point on every signal pin of the first ECO's database, those of the three stopped pins included.
-- The apply session's own report reads setup 18 ps worse than the final report and sign-off on the same wires; not traced.
+- The apply session's own report reads setup 13.6 ps worse than the final report on the same wires (-2.0 against +11.6 ps on commit 377c84d); not traced.
 - A floorplan that keeps the ingress FIFO's rows out of the west channel, the likely cure for the routing trouble, was not tried.
-- The project's IR stand-in and a power run were not run again on this final database.
+- The clock spread through the hierarchy (256.3 ps) and flat timing's input path (-18.4 ps) stay open.

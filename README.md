@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 207dd02, every check but the decks and the record (runs/eco_top_second.rst), passes 23 checks: setup is met at every corner (+13.3 ps at SS), and hold misses by 0.35 ps at FF on one endpoint; 6 pins break the slew limit. That final takes a second ECO round that only swaps threshold voltages on the routed database, and repairs hold by clock skew: 13 clock cells ahead of the row clock gates' registers in the SLVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit c07ed9c. On the GDS of commit 207dd02 the decks pass (LVS, and DRC on 227 of the die's 1,134 windows). Flat timing of both netlists reads setup -21.9 ps at SS on the input path and hold -0.3 ps at FF, and the clock spread through the hierarchy widened to 245.8 ps.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 377c84d, every check but the decks and the record (runs/eco_top_second.rst), meets setup and hold at every corner (setup +9.6 ps at SS, hold +2.8 ps at FF), but 6 pins break the slew limit, so electrical stays open. That final takes a second ECO round that only swaps threshold voltages on the routed database: hold is repaired by clock skew, with 13 clock cells ahead of the row clock gates' registers in the SLVT flavour and 3 register-tree buffers of the top in the RVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit 377c84d. On the GDS of commit 377c84d LVS passes, and DRC had not finished when these figures landed (it passed on that of commit 207dd02, on 227 of the die's 1,134 windows). Flat timing of both netlists meets hold (+2.8 ps at FF) and misses setup by 18.4 ps at SS on the input path, and the clock spread through the hierarchy is 256.3 ps against 100 ps.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -21,10 +21,12 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Scan shift clock | 10 ns | shard +3,183 ps, top +684 ps, placed | same | 381a589 |
 | Core clock, SS, setup, sign-off | 1176 ps | shard +0.35 ps | `signoff run signoff/orchid_shard.toml`, runs/signoff_shard.rst | 8147517 |
 | Hold, 8 ps uncertainty, SS and FF | 0 ps | shard +15.0 ps at FF; top not signed off | same | 8147517 |
+| Hold, 8 ps uncertainty, SS and FF, top | 0 ps | top +2.8 ps at FF, +14.2 ps at TT, +23.6 ps at SS; not signed off (slew) | `signoff run signoff/orchid_top.toml --only` all but the decks and the record, runs/eco_top_second.rst | 377c84d |
 | Top, routed, before its ECO | setup and hold 0 ps | setup +4.8 ps at SS, hold -22.6 ps at SS and -2.8 ps at FF, on the route's extraction | `make route LEVEL=orchid_top`, runs/routing_top.rst | 874898c |
 | Top, final, sign-off | setup and hold 0 ps | setup -91.1 ps at SS, hold -23.0 ps at FF and -8.2 ps at TT | `signoff run signoff/orchid_top.toml --only` all but the decks, runs/signoff_top.rst | c07ed9c |
 | Top, second ECO round, first version, sign-off | setup and hold 0 ps | setup +21.1 ps at SS, hold -23.2 ps at FF and -8.4 ps at TT, 6 slew misses, on a database with 10 open nets | same, runs/eco_top_second.rst | d679347 build, stage of this commit before its reroute |
 | Top, final, second ECO round (flavour swaps only), sign-off | setup and hold 0 ps | setup +13.3 ps at SS, hold -0.35 ps at FF on 1 endpoint, +14.2 ps at TT; 6 slew misses | `signoff run signoff/orchid_top.toml --only` all but the decks and the record, runs/eco_top_second.rst | 207dd02 |
+| Top, final, second ECO round with launch-side swaps, sign-off | setup and hold 0 ps | setup +9.6 ps at SS, +118.0 ps at TT, +172.5 ps at FF; hold +2.8 ps at FF, +14.2 ps at TT, +23.6 ps at SS; 6 slew misses | same | 377c84d |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -37,11 +39,13 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Clock skew through the hierarchy | 100 ps | first routed shard alone 34.7 ps; top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Clock skew and insertion through the hierarchy, final | 100 ps, 595 ps | 213.1 ps and 656.1 ps at SS, missed | `python3 checks/clock_tree.py`, runs/signoff_top.rst | c07ed9c |
 | Clock skew and insertion through the hierarchy, final, second ECO round | 100 ps, 595 ps | 245.8 ps and 642.5 ps at SS, missed | `python3 checks/clock_tree.py` | 207dd02 |
+| Clock skew and insertion through the hierarchy, final, launch-side swaps | 100 ps, 595 ps | 256.3 ps and 642.5 ps at SS, missed | `make check-flat` | 377c84d |
 | Flat timing, final | 0 ps | setup -120.9 ps at SS, hold -23.0 ps at FF | `python3 checks/flat_timing.py`, runs/signoff_top.rst | c07ed9c |
 | Flat timing, final, second ECO round | 0 ps | setup -21.9 ps at SS (the input path), hold -0.3 ps at FF | `python3 checks/flat_timing.py` | 207dd02 |
+| Flat timing, final, launch-side swaps | 0 ps | setup -18.4 ps at SS (the input path, 1 endpoint), hold +2.8 ps at FF | `make check-flat` | 377c84d |
 | Clock insertion delay through the hierarchy | 595 ps | first routed shard alone 288.5 ps at SS (its budget 240 ps); top not measured | runs/route_shard_first.rst | 5c38d17 |
 | Static IR drop at 1.25 times virus power | 18.9 mV (shard 0.5%, top 1.9% at virus power) | shard 1.74 mV (0.28%) at virus power, 27.4 mW, maps in runs/ir_shard_vdd.png and runs/ir_shard_vss.png | runs/signoff_shard.rst, `make check-ir RUN=build/signoff/orchid_shard` | 8147517, c9c67b1 |
-| Static IR drop of the top's grid, own stand-in | 1.9% at virus power | VDD 5.50 mV, VSS 6.31 mV (1.00%), 121.8 mW; maps in runs/ir_top_vdd.png and runs/ir_top_vss.png; an estimate that rests on the shard pin model in doc/checks.rst (14.70 mV, 2.33%, without it) | `make check-ir-top RUN=build/signoff/top_power` | c07ed9c build, d679347 |
+| Static IR drop of the top's grid, own stand-in | 1.9% at virus power | VDD 5.50 mV, VSS 6.31 mV (1.00%), 121.8 mW; maps in runs/ir_top_vdd.png and runs/ir_top_vss.png; an estimate that rests on the shard pin model in doc/checks.rst (14.70 mV, 2.33%, without it) | `make check-ir-top RUN=build/signoff/top_power` | c07ed9c build, d679347; the same figures on the 377c84d build |
 | Scan chains | at most 1,500 flops | shard 747, top 1,450 plus 46 or 47 ahead of each shard chain | `make check-floorplan`, `make check-scan` | 381a589 |
 
 ## Building
@@ -85,9 +89,8 @@ Closed so far:
 
 Open:
 
-- the top's hold as built (-0.35 ps at FF on one endpoint, commit 207dd02): the second ECO round swaps flavours only, since every round that added cells stopped in routing (DRT-1231 in incremental routes, detoured guides in a full route along the kept guides)
-- 6 slew misses, on the FIFO's ``head_event`` nets, whose drivers are SLVT already
-- the top's clock skew and insertion through the hierarchy (245.8 ps and 642.5 ps against 100 ps and 595 ps on commit 207dd02), and flat timing (setup -21.9 ps at SS)
+- 6 slew misses, on the FIFO's ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing, and every round that added cells to the top stopped in routing (DRT-1231 in incremental routes, detoured guides in a full route along the kept guides)
+- the top's clock skew and insertion through the hierarchy (256.3 ps and 642.5 ps against 100 ps and 595 ps on commit 377c84d), and flat timing (setup -18.4 ps at SS on the input path)
 - the top's power and IR drop in sign-off (a tool item)
 
 Every miss stands in `signoff/pending` with its reason.
