@@ -303,7 +303,7 @@ So every timing item passed, and the only failure was the pending row for the ho
 Its figures: setup +9.6 ps at SS, +118.0 ps at TT and +172.5 ps at FF; hold +2.8 ps at FF, +14.2 ps at TT and +23.6 ps at SS, the same in func, shift and mbist; clock skew 96.5 ps and port skew 49.8 ps in the top's own registers (83.0 and 48.7 ps on commit 207dd02), mean arrival 529.2 ps at SS.
 Setup at SS is 3.7 ps below that of commit 207dd02; which of the round's swaps took it was not read.
 
-The decks (``--only drc,lvs``, folder build/signoff/orchid_top_decks) ran on this GDS alongside: ``PASS  lvs  7 of 7 items passed``; DRC had not finished when these figures landed.
+The decks (``--only drc,lvs``, folder build/signoff/orchid_top_decks) ran on this GDS alongside: ``PASS  lvs  7 of 7 items passed`` and ``PASS  drc  3 of 3 items passed`` (the deck on 227 of the die's 1,134 windows, 39 minutes beside other runs).
 
 The project's own checks on the same build:
 

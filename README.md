@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 377c84d, every check but the decks and the record (runs/eco_top_second.rst), meets setup and hold at every corner (setup +9.6 ps at SS, hold +2.8 ps at FF), but 6 pins break the slew limit, so electrical stays open. That final takes a second ECO round that only swaps threshold voltages on the routed database: hold is repaired by clock skew, with 13 clock cells ahead of the row clock gates' registers in the SLVT flavour and 3 register-tree buffers of the top in the RVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit 377c84d. On the GDS of commit 377c84d LVS passes, and DRC had not finished when these figures landed (it passed on that of commit 207dd02, on 227 of the die's 1,134 windows). Flat timing of both netlists meets hold (+2.8 ps at FF) and misses setup by 18.4 ps at SS on the input path, and the clock spread through the hierarchy is 256.3 ps against 100 ps.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 377c84d, every check but the decks and the record (runs/eco_top_second.rst), meets setup and hold at every corner (setup +9.6 ps at SS, hold +2.8 ps at FF), but 6 pins break the slew limit, so electrical stays open. That final takes a second ECO round that only swaps threshold voltages on the routed database: hold is repaired by clock skew, with 13 clock cells ahead of the row clock gates' registers in the SLVT flavour and 3 register-tree buffers of the top in the RVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit 377c84d. On the GDS of commit 377c84d the decks pass (LVS, and DRC on 227 of the die's 1,134 windows). Flat timing of both netlists meets hold (+2.8 ps at FF) and misses setup by 18.4 ps at SS on the input path, and the clock spread through the hierarchy is 256.3 ps against 100 ps.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
