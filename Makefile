@@ -9,8 +9,8 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The last ECO round of each level, which the final stage takes. The top's
-# last round (6_5_eco) only swaps threshold voltages on the routed database of
-# its slew round (6_4_slew).
+# second round (6_5_eco) only swaps threshold voltages on the first round's
+# routed database.
 ECO_LAST_orchid_shard := 6_4_eco
 ECO_LAST_orchid_top := 6_5_eco
 
@@ -280,21 +280,12 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# SLEW ROUND AND LAST ECO ROUND
+# SECOND ECO ROUND
 # The top's first ECO is routed again from scratch when its detailed route
-# stops, which undoes part of its repairs and left nets over the slew limit.
-# The slew round repairs slew with margin on that extraction, legalizes, and
-# routes every signal net again from a full global route. The last round only
-# swaps threshold voltages on that routed database: one session plans the
-# swaps, and another applies them to it.
-build/orchid_top/6_4_slew.stamp: build/orchid_top/6_4_eco.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl
-
-build/orchid_top/6_4_slew.odb: build/orchid_top/6_4_slew.stamp
-	$(call run,build/orchid_top/6_4_slew_placed.log,$(orchid_top_env) $(OPENROAD) flow/eco_slew.tcl)
-	$(call run,build/orchid_top/6_4_slew.log,$(orchid_top_env) $(OPENROAD) flow/eco_slew_route.tcl)
-
-build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_slew.odb FORCE
+# stops, which undoes part of its repairs, so the top takes a second round on
+# that routed database. It only swaps threshold voltages: one session plans
+# the swaps, and another applies them to the routed database.
+build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
 	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_second.tcl flow/eco_second_apply.tcl
 
 build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp

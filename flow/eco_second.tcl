@@ -1,21 +1,21 @@
 source flow/corners.tcl
 
-# The top's last round, on the slew round's routed database (flow/eco_slew.tcl
-# and flow/eco_slew_route.tcl), that only changes threshold voltages. The kit's three flavours of a cell share its
-# footprint and pins, so no cell moves and no wire changes. A round that puts
-# new cells into this top must route every net again: the incremental detailed
-# routes stopped with DRT-1231, and a full route along the kept guides gave
-# the touched nets detours of hundreds of um (run record 'Top's second ECO
-# round'), while a full route from scratch moves the clock tree's arrivals.
+# A second round on the first ECO's routed database, for the top, that only
+# changes threshold voltages. The kit's three flavours of a cell share its
+# footprint and pins, so no cell moves and no wire changes. Every round that
+# put new cells into this top and routed them again failed: the incremental
+# detailed routes stopped with DRT-1231, and a full route along the kept
+# guides gave the touched nets detours of hundreds of um (run record 'Top's
+# second ECO round').
 #
 # This session only plans the swaps, with the resizer and the timer, and
 # writes them to 6_5_eco_swaps.tcl. flow/eco_second_apply.tcl applies them to
 # the routed database in a session of its own, so that no router state of
 # this one reaches the saved database: a first version that saved its swapped
 # database here lost the swapped cells' wires.
-open_built_stage 6_4_slew $build_dir/6_4_slew.spef
+open_built_stage 6_4_eco $build_dir/6_4_eco.spef
 set block [ord::get_db_block]
-report_corners "after the slew round"
+report_corners "after the first ECO"
 report_clock_arrivals clk
 
 proc masters {} {
@@ -274,4 +274,4 @@ foreach change $changes {
 }
 close $out
 puts "eco: [llength $changes] cells change flavour"
-report_corners "after the swaps, on the slew round's extraction"
+report_corners "after the swaps, on the first ECO's extraction"

@@ -1,9 +1,9 @@
 source flow/corners.tcl
 
-# Applies the swaps of flavour that flow/eco_second.tcl planned to the slew
-# round's routed database, with no router running, and checks that no wire was
+# Applies the swaps of flavour that flow/eco_second.tcl planned to the first
+# ECO's routed database, with no router running, and checks that no wire was
 # lost: every net keeps its wire, with the same entries.
-open_built_stage 6_4_slew
+open_built_stage 6_4_eco
 set block [ord::get_db_block]
 
 proc wire_lengths {} {

@@ -310,10 +310,69 @@ The project's own checks on the same build:
 - ``make check-flat``: flat timing reads setup -18.4 ps at SS on 1 endpoint (``evt_valid`` to ``u_ingress.capture_valid_q``, func and mbist) and hold +2.8 ps at FF; shift meets both. The top's own sign-off meets that input path: flat timing takes the port budget's reference register from the mean arrival of every register, and picked ``u_shard0/u_order.update_kind_q[0]`` at 598.4 ps, against the top's own mean of 529.2 ps. The clock check reads skew 256.3 ps and insertion 642.5 ps at SS (limits 100 and 595): the top's registers arrive from 446.9 to 612.0 ps, each shard's from about 495 to 642 ps.
 - ``signoff run ... --only power,ir`` (folder build/signoff/top_power) still stops on power.macro_mw, and ``make check-ir-top RUN=build/signoff/top_power`` passes on this database: VDD 5.50 mV and VSS 6.31 mV (1.00% of 0.63 V, against 1.9%), with 12.07 mW in the top's own cells and SRAMs and 121.78 mW with the shards. The maps in runs/ir_top_vdd.png and runs/ir_top_vss.png are from this run.
 
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/orchid_top.toml`` with every check (folder build/signoff/orchid_top_full, about 45 minutes beside other runs), on the final database of commit 377c84d with the pending list of commit 3b13383:
+
+::
+
+    PASS  slack        63 of 63 items passed
+    OPEN  electrical   16 of 19 items passed      (the 6 slew pins, at SS in each mode)
+    OPEN  power        0 of 1 items passed        (the tool item on power.macro_mw)
+    OPEN  ir           0 of 1 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for orchid_top: run once with --record, and commit it
+    SIGNOFF OPEN orchid_top (not signed off): 26 passed; open: power, ir, electrical, record;
+      not applicable: frozen, antenna, rebuilt, faults
+
+So every check of the top has now run in one run, and everything that fails stands in signoff/pending.
+
+Slew round (trial)
+------------------
+
+Commit b03aafa put a round between the first ECO and the flavour round (``6_4_slew``): ``repair_design -slew_margin 20`` on the first ECO's extraction, legalization, and a route of every signal net again from a full global route, as the first ECO's reroute does. It ran in a separate work tree and build folder at 8 threads, beside other runs.
+
+From its logs:
+
+::
+
+    eco: 13 pins over the slew limit
+    [INFO RSZ-0034] Found 42 slew violations.
+    [INFO RSZ-0039] Resized 9 instances.
+    [INFO RSZ-0038] Inserted 51 buffers in 35 nets.
+    [ERROR DPL-0036] Detailed placement failed.        (old cells held: 12 new buffers found no place)
+    eco: 590 cells moved in legalization               (every cell free but those on a clock net)
+    eco: 29160 nets lose their wires
+    Total          4369937        394785            9.03%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.        (after 7 iterations, 1 h 46 min)
+    == after the slew round, routed again
+    SS setup -115.1 ps (total -115.1) hold 29.5 ps (total 0.0)
+    FF setup 147.2 ps (total 0.0) hold 6.7 ps (total 0.0)
+
+The full route from scratch moved the tree's mean arrival at SS to 520.4 ps, and this time hold came out met at both corners before any swap.
+The flavour round then swapped 8 cells (setup from -84.8 to +16.9 ps at SS in its planning session, with the SDC read on the new extraction), with no skew or launch swap needed.
+
+A whole sign-off run of that final (separate folder) read setup +18.5 ps at SS, +110.1 ps at TT and +163.7 ps at FF; hold +6.7 ps at FF, +17.0 ps at TT and +29.5 ps at SS; clock skew 65.4 ps in the top's own registers; LVS and DRC passed. But electrical failed at every corner on one pin:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst u_ingress.g_row[4].row_q[54]$_DFF_P_/SI 0.7442 ns (at most 0.32)
+    fail slew/func/FF: 1 pins over; worst u_ingress.g_row[4].row_q[54]$_DFF_P_/SI 0.738 ns (at most 0.32)
+
+A probe of that net (``net5616``) found a repair buffer of the round, ``wire5617`` (SLVT) at x = 86 um, driving that scan input at x = 4 um across the west channel: 47.5 fF of wire and 248 ps of wire delay at SS, with 19.4 ps of slew at the driver.
+So the slew repair cured the six ``head_event`` pins and made a worse one: a resistive route through the crowded channel, which only another route could mend.
+Its ``levels`` check also failed (``orchid_shard: no run of its own has judged this GDS``), since the work tree streamed the shard's GDS again from the same DEF; that is a fault of the trial's set-up, not of the round.
+The IR stand-in on that final read VDD 5.50 mV and VSS 6.15 mV (0.98%).
+
+The trial is left out of the flow (the final stays that of commit 377c84d): it trades 3 failing slew items, at SS only, for 9, at every corner. What it shows for a next round: the slew repair's new buffers need a place outside the west channel, or a route on the upper layers for nets that cross it.
+
 Open
 ----
 
-- Six slew misses on the ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing.
+- Six slew misses on the ``head_event`` nets, whose drivers are SLVT already; a buffer there needs routing, and the slew round of the trial above moved the miss to a repair buffer's net across the west channel.
 - The cause of DRT-1231 in the incremental routes of this top was not found. A session read a preferred access point on every signal pin of the first ECO's database, those of the three stopped pins included.
 - The apply session's own report reads setup 13.6 ps worse than the final report on the same wires (-2.0 against +11.6 ps on commit 377c84d); not traced.
 - A floorplan that keeps the ingress FIFO's rows out of the west channel, the likely cure for the routing trouble, was not tried.

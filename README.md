@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Placed top level: four mirrored shards around the central column with the touch SRAMs](doc/images/orchid_top_place.png)
 
-**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A sign-off run of its final database of commit 377c84d, every check but the decks and the record (runs/eco_top_second.rst), meets setup and hold at every corner (setup +9.6 ps at SS, hold +2.8 ps at FF), but 6 pins break the slew limit, so electrical stays open. That final takes a second ECO round that only swaps threshold voltages on the routed database: hold is repaired by clock skew, with 13 clock cells ahead of the row clock gates' registers in the SLVT flavour and 3 register-tree buffers of the top in the RVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit 377c84d. On the GDS of commit 377c84d the decks pass (LVS, and DRC on 227 of the die's 1,134 windows). Flat timing of both netlists meets hold (+2.8 ps at FF) and misses setup by 18.4 ps at SS on the input path, and the clock spread through the hierarchy is 256.3 ps against 100 ps.
+**Status: not signed off.** The shard passes a whole sign-off run (SIGNOFF PASS, 28 checks, runs/signoff_shard.rst and runs/eco_top_second.rst), run again on 2026-12-23 on its GDS as streamed again at commit d679347, with the same figures. The top is routed to GDS with no router marker and no open net. A whole sign-off run of its final database of commit 377c84d, every check (runs/eco_top_second.rst), ends SIGNOFF OPEN with 26 checks passed, the decks among them: setup and hold are met at every corner (setup +9.6 ps at SS, hold +2.8 ps at FF), but 6 pins break the slew limit, so electrical stays open, and power, IR and the record have no figure. That final takes a second ECO round that only swaps threshold voltages on the routed database: hold is repaired by clock skew, with 13 clock cells ahead of the row clock gates' registers in the SLVT flavour and 3 register-tree buffers of the top in the RVT flavour. Every round that added cells to the top stopped in routing. The power and IR checks stop on the locked SRAM power limit (a tool item), and the project's own stand-in reads 6.31 mV (1.00%) of drop at the top on the build of commit 377c84d. The decks ran on 227 of the die's 1,134 windows for DRC. A trial slew round that routed the top again (commit b03aafa) cured those 6 pins but left one worse, on a repair buffer's net across the west channel, and is not in the flow. Flat timing of both netlists meets hold (+2.8 ps at FF) and misses setup by 18.4 ps at SS on the input path, and the clock spread through the hierarchy is 256.3 ps against 100 ps.
 
 **RTL freeze** is declared at commit 0406ecd. Placed areas (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -27,6 +27,8 @@ Figures are from the run and commit named in each row. A dash means that the fig
 | Top, second ECO round, first version, sign-off | setup and hold 0 ps | setup +21.1 ps at SS, hold -23.2 ps at FF and -8.4 ps at TT, 6 slew misses, on a database with 10 open nets | same, runs/eco_top_second.rst | d679347 build, stage of this commit before its reroute |
 | Top, final, second ECO round (flavour swaps only), sign-off | setup and hold 0 ps | setup +13.3 ps at SS, hold -0.35 ps at FF on 1 endpoint, +14.2 ps at TT; 6 slew misses | `signoff run signoff/orchid_top.toml --only` all but the decks and the record, runs/eco_top_second.rst | 207dd02 |
 | Top, final, second ECO round with launch-side swaps, sign-off | setup and hold 0 ps | setup +9.6 ps at SS, +118.0 ps at TT, +172.5 ps at FF; hold +2.8 ps at FF, +14.2 ps at TT, +23.6 ps at SS; 6 slew misses | same | 377c84d |
+| Top, final, whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: electrical (6 slew pins), power and ir (tool item), record | `signoff run signoff/orchid_top.toml`, runs/eco_top_second.rst | 377c84d build, 3b13383 |
+| Top, trial slew round, whole sign-off run | SIGNOFF PASS | setup +18.5 ps at SS, hold +6.7 ps at FF; 1 slew pin at 0.744 ns at every corner; not in the flow | same, in a separate work tree | b03aafa |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | `signoff run --only bench` | d5a4db7 |
 | Event rate, one shard, every event alerting | 2,000 cycles | 1,980 | same | d5a4db7 |
 | Event rate, one key | 3,000 cycles | 2,961 | same | d5a4db7 |
@@ -83,7 +85,7 @@ Closed so far:
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
 - constraints for the func, shift and mbist modes at both levels, which pass sign-off's early checks
 - synthesis, floorplan, power grid, scan and placement at both levels, meeting setup at SS with ideal clocks
-- the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed to GDS with no router marker and run through sign-off, decks apart
+- the shard routed to GDS and signed off (SIGNOFF PASS), and the top routed to GDS with no router marker and run through a whole sign-off run (SIGNOFF OPEN, everything open on the pending list)
 - RTL freeze
 - the top's equiv, rtl and structure checks, and an own stand-in for the top's IR drop
 
