@@ -333,7 +333,7 @@ So every check of the top has now run in one run, and everything that fails stan
 Slew round (trial)
 ------------------
 
-Commit b03aafa put a round between the first ECO and the flavour round (``6_4_slew``): ``repair_design -slew_margin 20`` on the first ECO's extraction, legalization, and a route of every signal net again from a full global route, as the first ECO's reroute does. It ran in a separate work tree and build folder at 8 threads, beside other runs.
+Commit b03aafa put a round between the first ECO and the flavour round (``6_4_slew``): ``repair_design -slew_margin 20`` on the first ECO's extraction, legalization, and a route of every signal net again from a full global route, as the first ECO's reroute does. It ran in a separate work tree and build folder at 8 threads, beside other runs; its final's picture is runs/routing_top_slew_trial.png.
 
 From its logs:
 
