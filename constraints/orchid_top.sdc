@@ -59,7 +59,13 @@ set scan [expr {ceil(0.40 * $clk_period)}]
 set test_access [expr {ceil(0.40 * $tck_period)}]
 
 # ingress
-set_input_delay {*}$core_clock -max $ingress [get_ports {evt_valid evt_data[*]}]
+# The flow, and only the flow, repairs the ingress inputs against a budget 25 ps
+# longer. Flat timing counts the budget from the mean arrival of every register,
+# the shards' included, and read setup 21.2 ps worse there than this level's
+# own sign-off on the same paths (-12.9 against +8.3 ps at SS, commit
+# 3d5d980), whose ten hold buffers left 56 ps of hold at FF unused.
+set ingress_flow_margin [expr {$mode eq "flow" ? 25 : 0}]
+set_input_delay {*}$core_clock -max [expr {$ingress + $ingress_flow_margin}] [get_ports {evt_valid evt_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {evt_valid evt_data[*]}]
 set_output_delay {*}$core_clock -max $ingress [get_ports evt_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports evt_ready]

@@ -317,6 +317,7 @@ if {$lockup_master eq "NULL"} {
   error "scan order: no cell $lockup_cell"
 }
 set latch_count 0
+set ::dummy_loads_removed 0
 
 proc add_lockup {launch} {
   global block lockup_master latch_count
@@ -325,7 +326,22 @@ proc add_lockup {launch} {
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect [[$launch findITerm QN] getNet]
-  [$latch findITerm CLK] connect [clock_net $launch]
+  set clock [clock_net $launch]
+  [$latch findITerm CLK] connect $clock
+  # The latch is a load that the tree builder did not size its clock net for,
+  # and one latch on an upper tree net broke the clock slew limit by 0.26 ps
+  # (run record 'Top at two multipliers'). Where the net has a dummy load of
+  # the tree builder, a cell with no output net, the latch takes its place.
+  foreach iterm [$clock getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]
+        && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+      odb::dbInst_destroy $inst
+      incr ::dummy_loads_removed
+      break
+    }
+  }
   set net [odb::dbNet_create $block scan_lockup_${latch_count}_q]
   [$latch findITerm Q] connect $net
   incr latch_count
@@ -413,3 +429,4 @@ lassign $totals groups_before groups_after over_before over_after latch_total wi
 puts [format "scan order: clock groups %d to %d, links over %.0f ps %d to %d, %d lock-up latches, links %.0f to %.0f um, %d buffers removed" \
   $groups_before $groups_after $lockup_skew $over_before $over_after $latch_total \
   [expr {$wire_before / $dbu}] [expr {$wire_after / $dbu}] $removed]
+puts "scan order: $::dummy_loads_removed dummy loads of the tree builder replaced by lock-up latches"
