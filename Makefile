@@ -68,7 +68,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(THREADS)
 # Run a step with its log in the build folder and show the end of it on failure.
 run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir check-ir-top check-ir-levels signoff FORCE
+.PHONY: all synth floorplan pdn scan place shard-views image cts route final gds check-floorplan ci-flow cases bench ci check-scan check-flat check-targets check-ir check-ir-top check-ir-levels check-virus signoff FORCE
 
 all: place
 
@@ -139,6 +139,9 @@ check-ir-top:
 
 check-ir-levels:
 	python3 checks/ir_levels.py
+
+check-virus:
+	python3 checks/virus.py
 
 # CHECKS
 check-floorplan: build/$(LEVEL)/5_place.odb

@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own and leaves out what spans the hierarchy or is a target of the specification alone.
-Seven scripts in ``checks/`` cover that ground: a scan shift simulation, flat timing, the clock tree across both levels, the size and floorplan targets, the IR maps with the SRAM power, the IR drop through the hierarchy, and a stand-in for the top's IR drop.
+Eight scripts in ``checks/`` cover that ground: a scan shift simulation, flat timing, the clock tree across both levels, the size and floorplan targets, the IR maps with the SRAM power, the IR drop through the hierarchy, a stand-in for the top's IR drop, and the figures of the power-virus run.
 They read the flow's databases and the sign-off run folders as data and write their scratch files under ``build/checks``.
 
 Every script exits with status 1 on a miss, and also when a tool, file or report section is missing, a line cannot be parsed, a tool crashes or a tool runs out of time.
@@ -44,6 +44,10 @@ The scripts use at most four threads and keep to four CPUs, the last ones of the
      - ``python3 checks/ir_top.py [RUN]``
      - 1.9% of 0.63 V on each rail of the top's grid at the virus power
      - ``ir_top_drop_mv``
+   * - Power-virus run
+     - ``python3 checks/virus.py``
+     - one event per cycle, no keyed-state entry again within 6 events, 23 to 27% of the events on each shard, alternating data
+     - ``virus_record``
 
 By default a script takes the latest database of each level: ``6_final.odb``, else the last numbered step of stage 6 (``6_1_cts.odb`` and on), else ``5_place.odb``.
 ``--stage NAME`` names another.
@@ -259,6 +263,64 @@ On the final database of commit c07ed9c, with the instance power of ``signoff ru
      - 6.31 mV in the column at (175.1, 116.1) um by the clock buffers of ``u_event_pipe``, 4.75 mV at the west end of the west channel, and 1.78 mV at the pins of ``u_shard1``
 
 With the shard current fed at the middle of each pin instead, the same inputs gave 14.70 mV on VDD and 8.76 mV on VSS, worst at the shard pins.
+
+Power-virus run
+---------------
+
+The power virus is the bench's workload run (``+test=workload``), and sign-off takes the activity of its power check from that run on each level's final netlist.
+``python3 checks/virus.py`` prints the figures that the run record of the virus needs, and checks that the stimulus is the virus of the specification.
+It changes nothing and reads:
+
+- the stimulus ``tests/cases/workload.events.hex`` (``--stimulus``)
+- ``report.json``, ``activity/run.log`` with its command line, ``power/power.log``, ``power/unannotated.txt``, ``power/instances.tsv`` and the SRAM Liberty files in ``power/`` of the shard's and the top's sign-off runs (``--shard-run`` and ``--top-run``, by default ``build/signoff/orchid_shard`` and ``build/signoff/orchid_top``)
+- ``macro_mw`` of each level's configuration
+
+The virus run starts at the event that is marked as the first measured one and lasts to the end of the file.
+The script finds the shard and keyed-state entry of each event with the reference model's own hash, after the model has taken the hash seed that the stimulus sets.
+The stimulus must have:
+
+- no gap, drain, stall or new section after the first event of the run, so the bench offers an event in every cycle
+- only adds, cancels and fills in the run, so every event reaches a shard
+- no keyed-state entry twice within 6 events, because at two decay multipliers a shard takes a single key only every sixth cycle
+- 23 to 27% of the events on each shard
+- 0101 or 1010 in the price and quantity of every event, with the pattern flipping from each event of a shard to its next
+
+For each run the script prints the bench's count of accepted events, checked alerts and cycles, and its ``FIGURE`` lines.
+The bench must have passed, and it must have accepted as many events as the stimulus holds.
+The annotated share of pins is the count in the ``PINS`` line of ``power.log`` less the pins listed in ``unannotated.txt``.
+These are the pins whose activity the power was computed with.
+Sign-off's ``annotated`` item of the power check states the same count, and sign-off requires at least 95%.
+The script then prints ``power_mw``, ``workload_energy_nj`` and the split by group from ``report.json``.
+``workload_ns`` must equal the bench's cycles at ``period_clk_ns`` within half a period, which ties the report to the bench log.
+
+Note that the two splits by group cover different things.
+Internal, switching and leakage power are the Liberty power of the level's cells and SRAMs, without the ``macro_mw`` additions and, at the top, without the shard copies.
+Clock, sequential, combinational and macro power add up to ``power_mw``, and at the top the macro group holds the four shard copies as well as the touch SRAMs.
+
+Power by level splits the shard into its cells and its six SRAMs, and the top into its own cells, its two touch SRAMs and the four shard copies.
+Each SRAM counts with its Liberty power plus ``macro_mw``.
+Each copy counts with the shard run's ``power_mw``, as in the top IR stand-in above.
+The top's parts must add up to its ``power_mw`` within 0.01 mW, since otherwise the shard run is not the one that the top's run took.
+Last, the script prints the operating conditions of each fakeram Liberty and the power check's notes from each report.
+
+The check fails on a stimulus that breaks any rule above, and also when
+
+- a file, a report figure, sign-off's ``annotated`` item or the ``PINS`` line is missing, or a line of the stimulus or bench log cannot be parsed
+- the bench log lacks its count line, ``FIGURE virus_kevent_cycles`` or ``BENCH PASS``, or its command line does not run ``+test=workload``
+- the pin counts of the power log and the report differ, or the workload time does not match the bench's cycles
+- a run holds another number of SRAMs than the design, or the top's parts do not add up to its power
+
+The summary line is ``virus_record events N cycles C kevent_cycles K shard_pct S0/S1/S2/S3 annotated_pct SHARD/TOP power_mw P (top T + 4 x COPY) energy_nj E, estimates``.
+``tests/test_virus.py`` runs the script on small runs that it writes itself, and on a missing report, an unparsed bench line, uneven shares, an entry that comes back too soon, a gap in the stream and a top that took another shard run.
+
+The check leaves out:
+
+- the power of the virus events alone. ``power_mw`` is the mean over every cycle of the bench run, reset, set-up events and drain included, so the power while the virus runs can be higher than that mean.
+- glitch power, because the activity comes from a run without cell delays
+- the rate that the design keeps up. The bench's ``virus_kevent_cycles`` is printed, and sign-off judges it against its goal.
+- the power, IR drop and annotation limits themselves, which sign-off and the IR checks above judge
+
+The SRAM power rests on the fakeram's typical-only Liberty view and on the given 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``, so every power and IR figure of the virus run is an estimate.
 
 Mutants
 -------
