@@ -54,6 +54,7 @@ step cases cases_current
 step model python3 tests/test_model.py
 step ir-top python3 tests/test_ir_top.py
 step ir-levels python3 tests/test_ir_levels.py
+step virus python3 tests/test_virus.py
 step scan-shift python3 tests/test_scan_shift.py
 
 # FUNCTION
