@@ -117,6 +117,7 @@ signoff:
 	python3 checks/ir_map.py build/signoff/orchid_top || status=1; \
 	python3 checks/ir_top.py || status=1; \
 	python3 checks/ir_levels.py || status=1; \
+	python3 checks/virus.py || status=1; \
 	exit $$status
 
 # PROJECT CHECKS
