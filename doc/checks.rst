@@ -190,8 +190,8 @@ Top IR drop
 The top's power and ir checks used to stop with "fakeram_256x128 must be a macro of the layout", because the locked power limit named ``fakeram_256x128``, which the top holds only inside its hardened shards.
 The limit now names only ``fakeram_256x64``, and each shard copy takes the power of the shard's own run, whose report the top's configuration names under the shard's ``[[macro]]``.
 ``python3 checks/ir_top.py [RUN]`` stood in for both checks while they stopped.
-It is kept only as a cross-check until the top's sign-off ir check has run on a final database, and it is then retired with its test and make target.
-Note that it is the only check that feeds the top at its bump pads, so the pads must be in ``[power]`` ``sources`` of the top's configuration before it goes.
+Sign-off's ir check has since run on the top's final database with the bumps in ``[power]`` ``sources``, and it alone judges the top's drop.
+We keep the stand-in for two uses: its analysis solves trial grids (``runs/trials/grid_drop.py``, run record 'Top grid at the shard middles'), and with the shard pins cut into pieces it shows the drop of the copies as they draw their current along the pins, which sign-off's analysis does not model.
 It solves the static drop of the top's grid on VDD and VSS with OpenROAD's own power-grid analysis (``analyze_power_grid``), from the bumps to the shard pins and the top's own cells.
 A run takes about five minutes on four threads, most of it in the analysis of the two rails.
 
