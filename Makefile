@@ -12,7 +12,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # second round (6_5_eco) only swaps threshold voltages on the first round's
 # routed database.
 ECO_LAST_orchid_shard := 6_4_eco
-ECO_LAST_orchid_top := 6_5_eco
+ECO_LAST_orchid_top := 6_6_eco
 
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.
@@ -324,6 +324,16 @@ build/orchid_top/6_5_eco.stamp: build/orchid_top/6_4_eco.odb FORCE
 build/orchid_top/6_5_eco.odb: build/orchid_top/6_5_eco.stamp
 	$(call run,build/orchid_top/6_5_eco_plan.log,$(orchid_top_env) $(OPENROAD) flow/eco_second.tcl)
 	$(call run,build/orchid_top/6_5_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_second_apply.tcl)
+
+# SLEW ECO ROUND
+# The top's first ECO is routed again after its repair, so a third round on
+# the routed database repairs the nets near the slew limit and routes the
+# changes again.
+build/orchid_top/6_6_eco.stamp: build/orchid_top/6_5_eco.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/split_pin_nets.tcl flow/eco_slew.tcl
+
+build/orchid_top/6_6_eco.odb: build/orchid_top/6_6_eco.stamp
+	$(call run,build/orchid_top/6_6_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_slew.tcl)
 
 FORCE:
 

@@ -55,7 +55,15 @@ orchid_shard final +29.1  0      13.1  0      0        9,080  59           Shard
 orchid_top   place +25.5  0      12.4  --     --       --     --           Top floorplan with the channels kept for wires
 orchid_top   cts   -67.7  -531.1 15.0  --     --       --     1,787        Top at two decay multipliers
 orchid_top   grt   +16.8  0      15.1  --     0        --     43           Top at two decay multipliers
+orchid_top   place +25.5  0      12.4  --     --       --     --           Top grid at the shard middles
+orchid_top   cts   -1.0   -1.0   14.7  --     --       --     1,465        Top grid at the shard middles
+orchid_top   grt   +20.4  0      15.0  --     0        --     54           Top grid at the shard middles
+orchid_top   route +18.3  0      -8.9  0      0        --     --           Top grid at the shard middles
+orchid_top   eco   +20.8  0      7.2   0      --       --     76           Top grid at the shard middles
+orchid_top   final +44.5  0      7.2   0      0        --     --           Top grid at the shard middles
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
+
+From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does.
 
 The shard's final area is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
 

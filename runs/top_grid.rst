@@ -55,3 +55,62 @@ Change
 
 The analysis takes a shard's current at its pin middles, while the shard itself draws it wherever its own M5 straps cross those pins, every 5.4 um.
 The M7 pairs therefore answer mainly sign-off's model of the copies, while the denser M8 lowers the drop in either model.
+
+Sign-off
+--------
+
+The top was built again on the new grid (commit 547f73b, with the other changes of that commit) and signed off in a whole run from a clean checkout of commit d750f52 (``make signoff``).
+Its ir check read 9.81 mV (1.56%) on VDD and 9.45 mV (1.50%) on VSS, within the 11.97 mV limit, where the grid before read 14.3 and 13.7 mV.
+The IR maps of that run are ``runs/ir_top_vdd.png`` and ``runs/ir_top_vss.png``.
+
+Timing before and after the grid change, from sign-off's slack check of the two whole runs (ps, worst setup and hold of each mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func SS
+     - +8.3
+     - +44.5
+     - +26.4
+     - +41.6
+   * - func TT
+     - +130.8
+     - +122.1
+     - +16.3
+     - +20.3
+   * - func FF
+     - +175.9
+     - +167.8
+     - +7.5
+     - +7.1
+   * - shift SS
+     - +433.7
+     - +453.2
+     - +26.4
+     - +41.6
+   * - shift TT
+     - +646.0
+     - +665.6
+     - +16.3
+     - +20.3
+   * - shift FF
+     - +763.9
+     - +783.3
+     - +7.5
+     - +7.1
+   * - mbist SS, TT and FF
+     - as func
+     - as func
+     - as func
+     - as func
+
+"Before" is the run on the build of commit 3d5d980 and "after" the run on the build of commit 547f73b.
+The build also took the flow's ingress margin and the lock-up latches in place of dummy loads, so the setup gain at SS comes mostly from the ingress inputs, which no longer carry ten hold buffers each, and not from the grid.
+The same run read 67.5 ps of clock skew and 29.4 ps of clock slew, and the lock-up latch that broke the clock slew limit before is gone.
+It failed on slew instead: two data nets of the command queues' row registers read 331.5 and 322.0 ps at SS against 320 ps, after the first ECO's full route again.
+A third ECO round (``flow/eco_slew.tcl``) repairs them on the routed database; its results are in the run record 'Top sign-off'.
