@@ -117,7 +117,7 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - The top's locked ``power.macro_mw`` named ``fakeram_256x128``, which exists at the top only inside the hardened shards. Sign-off's power check stopped on it (``fakeram_256x128 must be a macro of the layout``), and with it the IR check, so the top had no sign-off drop.
      - high
      - The top's limit names only ``fakeram_256x64``, and each hardened shard brings the power of its own run. The pending rows that listed this as a fault of the command leave once those checks pass.
-     - sign-off power and IR at the top: power passes (123.3 mW), IR runs and misses (14.3 mV, 2.28% against 1.9%, runs/top_two_multipliers.rst, build of commit 3d5d980)
+     - sign-off power and IR at the top: in the release run of commit d979719 power passes (123.2 mW) and IR passes (9.81 mV, 1.56% against 1.9%) after the grid change of runs/top_grid.rst; the build of commit 3d5d980 had missed it at 14.3 mV
    * - C2
      - The first synthesis gave 31,514 shard cells at four multipliers and 23,826 at two, against the planned 24,000. Four had been kept only because the hot-key goal of the first lock assumed four.
      - medium
@@ -127,32 +127,32 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - The placer filled the 8 um west channel with 3,613 top cells (626 of its 1,375 um2), 915 of them ingress FIFO and parse cells and 1,372 hold buffers. Every incremental route of the top stopped there with DRT-1231, and the six slew misses lie on the FIFO's read nets.
      - high
      - The capture registers are fenced at the west mouth, the channel stage at the column end, and the FIFO and later stages by region in the column. A placement blockage over the rest of each channel admits only repeaters, and the skid buffer is fenced at the east mouth.
-     - cell counts in the channels and slews of the nets that cross them, at placement and after routing (runs/placement_top_channels.rst, runs/top_two_multipliers.rst); the top has no slew miss, but the ECO route still stopped with DRT-1231, whose cause is in runs/drt1231.rst
+     - cell counts in the channels and slews of the nets that cross them, at placement and after routing (runs/placement_top_channels.rst, runs/top_two_multipliers.rst); after routing the west channel still holds 185 hold buffers of the capture registers (256 in the build before), and the top's first ECO route still stopped with DRT-1231, whose cause is in runs/drt1231.rst; the fix is built and signed off on the shard only (runs/shard_lockup_trial.rst)
    * - C4
      - 7,474 hold buffers at the top, a third of its own cells, most of them on scan links between clock branches.
      - medium
      - Chains are ordered by clock branch once the tree is built, with lock-up latches between branches and ahead of each shard segment. The leaves of the port registers sit at the mean arrival.
-     - hold-buffer counts in runs/index.rst (top 1,787 at the clock tree against 7,474), and the scan shift check's tests with a latch removed (tests/test_scan_shift.py); the shard's chains are not yet ordered
+     - hold-buffer counts in runs/index.rst (top 1,465 at the clock tree against 7,474, with 65 lock-up latches), the scan shift check through all 20 top chains in the release run, and its tests with a latch removed (tests/test_scan_shift.py); the shard's chains are ordered only on branch shard-lockup (619 hold buffers against 1,149, runs/shard_lockup_trial.rst)
    * - C5
      - Through the hierarchy the clock spread 256.3 ps against 100 ps and inserted 642.5 ps against 595 ps. A shard alone had 274 ps of insertion and 124 ps of spread, and the last ECO had repaired hold by changing the flavour of clock cells.
      - high
      - The clock is split as in C11, hold is repaired on the data path, and the clock check runs after every ECO.
-     - the project's clock check through the hierarchy at SS: insertion 514.2 ps met, skew 212.0 ps missed (build of commit 3d5d980)
+     - the project's clock check through the hierarchy at SS: insertion 486.7 ps met, skew 205.2 ps missed (release run of commit d979719; 514.2 and 212.0 ps in the build of commit 3d5d980)
    * - C6
      - Flat timing missed setup by 18.4 ps on ``evt_valid`` to the capture register. The shards' registers arrive later than the top's, and the port budgets count from the mean arrival of all registers.
      - medium
      - Balanced clocks (C5). The reference of the port budgets stays as it is.
-     - flat timing at SS and FF in every mode: hold met, setup -12.9 ps at SS on the ingress input (build of commit 3d5d980)
+     - flat timing at SS and FF in every mode, met in the release run of commit d979719 (setup +24.4 ps at SS, hold +11.6 ps at FF); the build of commit 3d5d980 missed setup by 12.9 ps on the ingress input, whose ten hold buffers a path left 56 ps of hold unused, and the flow now repairs those inputs with 25 ps of margin
    * - C7
      - Sign-off setup slack was +1.2 ps at the shard and +9.6 ps at the top, before any change of the grid at the hot spots.
      - medium
      - Timing is closed with margin, and shown before and after the last grid change.
-     - sign-off timing on the databases before and after the last grid change; no grid change yet, the finals meet setup by 29.1 ps (shard) and 8.3 ps (top)
+     - sign-off timing before and after the top's grid change (runs/top_grid.rst): setup +8.3 to +45.1 ps at SS and hold +7.5 to +7.1 ps at FF, and +7.5 ps at FF on the release final; the shard's grid did not change and it meets setup by 29.1 ps
    * - C8
      - The top's own IR check modelled each shard as one current at its centre, so neither the drop at the shard pins nor the sum of both levels' drops was measured.
      - medium
      - For each shard instance and rail, the project's IR check adds the top's drop at the shard pins to the shard's worst drop, scales the sum by 1.25 and compares it with 18.9 mV.
-     - checks/ir_levels.py and its tests with a bad input (tests/test_ir_levels.py); on the rebuilt design it reads 20.44 mV, a miss
+     - checks/ir_levels.py and its tests with a bad input (tests/test_ir_levels.py); in the release run it reads 14.78 mV on VDD (u_shard0) and 14.93 mV on VSS (u_shard3), met, where the build of commit 3d5d980 read 20.44 mV
    * - C9
      - The README's table of targets held about 30 rows of history in place of one row per target.
      - low
@@ -162,12 +162,12 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - ``constraints/orchid_top.sdc`` sources the port-budget helper of the installed sign-off command, so the SDC handed to chip integration does not stand alone.
      - medium
      - The hand-off SDC is written out with the clock references and values resolved, and its generator is committed.
-     - the hand-off SDC read alone in a new timing session on the placed shard and the synthesized top (tests/test_handoff_sdc.py); not yet on the final databases
+     - the hand-off SDC read alone in a new timing session on the placed shard and the synthesized top (tests/test_handoff_sdc.py), and on the final databases of both levels in every mode (``make views``, doc/integration.rst)
    * - C11
      - The plan took 43 ps of OCV on the clock paths that diverge from the top's registers. The 230 ps from the top's root to a shard pin and the 240 ps inside the shard give 0.1 x 470 = 47 ps, and at the 274 ps measured inside a shard the skew reaches 100.4 ps with no spread beyond 30 ps.
      - medium
      - The tree splits at a root at the middle of the column, about 40 um from every shard pin. The diverging part is then about 280 ps (28 ps of OCV), for about 78 ps of skew and 360 ps of insertion, nominal.
-     - the project's clock check through the hierarchy at SS: insertion 514.2 ps met, skew 212.0 ps missed (build of commit 3d5d980)
+     - the project's clock check through the hierarchy at SS: insertion 486.7 ps met, skew 205.2 ps missed (release run of commit d979719; 514.2 and 212.0 ps in the build of commit 3d5d980)
    * - C12
      - At two multipliers a single key takes 999 x 6 + 1 = 5,995 cycles for 1,000 events (5,902 measured), against the goal of the first lock, which was set for four multipliers, and no goal on die area was locked.
      - high, for the plan as first read

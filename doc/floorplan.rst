@@ -187,10 +187,15 @@ M7 is the only layer that crosses a shard, north to south, and it meets the shar
 ===== ============================ ================= ==========
 Layer Use                          Width, pitch (um) Direction
 ===== ============================ ================= ==========
-M7    straps over the whole die    0.544, 10.8       vertical
-M8    straps                       1.6, 12.5         horizontal
+M7    VDD and VSS pairs            0.544, 10.974     vertical
+M8    straps                       1.6, 6.25         horizontal
 M9    bump straps and supply pins  1.6, 50 (3 sets)  vertical
 ===== ============================ ================= ==========
+
+The M7 straps of the two rails stand in pairs 0.6 um apart, and one pair runs down the middle of each column of shards, where sign-off's analysis draws each shard copy's current (the middles of its M6 supply pins).
+The pitch is the one nearest 10.8 um that repeats exactly between the two columns' middles, 21 pitches of 10.974 um, and ``flow/grid_orchid_top.tcl`` derives it from the shards' places.
+M8 carries no signal at the top and runs every 6.25 um a rail.
+With the former M7 at 10.8 um and M8 at 12.5 um, the top's drop at the copies was 14.3 mV against 11.97 mV, and with this grid it is 9.81 mV (run record 'Top grid at the shard middles').
 
 We read the 50 um bump pitch as the spacing of each rail's bumps.
 VDD bumps stand at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um.

@@ -3,7 +3,6 @@ Integration notes
 
 Orchid-SLD reaches chip integration as one hard block, ``orchid_top``, which holds four copies of the hardened shard ``orchid_shard``.
 These notes give what the chip around it must provide and what the block assumes, beyond the ports and registers of the Orchid-SLD interface note.
-A dash marked pending stands for a figure that the current design has not produced yet.
 
 Hand-off views
 --------------
@@ -41,7 +40,8 @@ Notes on the views:
 We ran the SDC generator and its check on the synthesized top (``make views-sdc LEVEL=orchid_top HANDOFF_STAGE=1_synth``, with the shard's views from its placed database) and on the placed shard (``make views-sdc LEVEL=orchid_shard HANDOFF_STAGE=5_place``), at commit fef9082.
 In func, shift and mbist every figure of the standalone SDC equalled the original's at SS, TT and FF, among them 486 port-path figures at each corner of the top and 410 of the shard.
 The shard's Liberty files and LEF written from its placed database (commit 50696ca) equal byte for byte those that the top's flow reads.
-The final databases of the current design do not exist yet, so the views themselves have not been built.
+``make views`` built every view of both levels from their final databases, the shard's at commit 547f73b (build of commit 04eb71b) and the top's at commit d979719 (build of commit d899227).
+Each mode's SDC of both levels, read alone in a new session, gave every setup, hold and port-path figure of the original at SS, TT and FF within 0.01 ps (486 port paths at each corner of the top, 410 of the shard).
 
 Clocks
 ------
@@ -64,18 +64,19 @@ A clock aligned to the pin instead would take the whole insertion delay from the
      - Latency to give ``clk`` ahead of the pin
    * - SS
      - 0.63 V, 100 C
-     - – pending
-     - – pending, within 20 ps
+     - 387.8 ps
+     - 387.8 ps, within 20 ps
    * - TT
      - 0.70 V, 25 C
-     - – pending
-     - – pending, within 20 ps
+     - 295.3 ps
+     - 295.3 ps, within 20 ps
    * - FF
      - 0.77 V, 0 C
-     - – pending
-     - – pending, within 20 ps
+     - 242.5 ps
+     - 242.5 ps, within 20 ps
 
-The figures will come from the header of ``orchid_top_func.sdc`` as ``make views`` writes it from the final database.
+The figures are the header of ``orchid_top_func.sdc`` as ``make views`` wrote it from the final database at commit d979719, and sign-off's slack check of the release run reports the same mean arrivals.
+Through the hierarchy the latest register, inside a shard copy, is clocked 486.7 ps after the pin at SS, within the 595 ps of the specification.
 The insertion delay through the hierarchy is limited to 595 ps at SS (Orchid-SLD specification, section Clock and power budgets).
 
 The ``tck`` budgets count from the mean arrival of ``tck`` at the test access port's registers in the same way.
@@ -209,21 +210,27 @@ A chain holds at most 1,500 flops.
 Patterns are shifted and captured with ``test_mode`` at 1, ``scan_en`` at 1 while shifting, and ``clk`` at up to 100 MHz, which is the only rate that the shift mode times.
 ASAP7's scan flop has only an inverting output, so a chain may deliver its input inverted, and the pattern generator needs each chain's parity.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of the final netlist (``make check-scan LEVEL=orchid_top``, release run of commit d979719)
    :header-rows: 1
 
    * - Chains
      - Flops
+     - Lock-up latches
      - Inverting
    * - 0 to 3
-     - – pending
-     - – pending
-   * - 4 to 19, top segment
-     - – pending
-     - – pending
-   * - 4 to 19, in the shard
-     - – pending
-     - – pending
+     - 1,450, 1,460, 1,434 and 1,456
+     - 9, 5, 11 and 3
+     - no
+   * - 4 to 13
+     - 703 to 706 (46 or 47 top flops, then 657 or 659 in the shard)
+     - 1 to 4 each
+     - no
+   * - 14 to 19
+     - 703 to 705 (46 top flops, then 657 or 659 in the shard)
+     - 1 or 2 each
+     - yes
+
+The lock-up latches (``scan_lockup_*``) are transparent while their clock is low, so each passes its bit half a cycle later and adds no shift cycle.
 
 ``make check-scan`` traces every chain on the final netlist and gives its length and parity.
 The chain order is in the netlist only, since the flow writes no scan description file.
@@ -270,12 +277,15 @@ Sign-off adds the difference (0.6 and 2.6 mW) to each macro, so the 26 SRAMs dra
    * - Figure
      - Limit
      - Result
-   * - Power under the virus workload, SS
+   * - Power under the virus workload, TT
      -
-     - – pending
-   * - Static IR drop at 1.25 times virus power, every shard instance and the top
+     - 123.2 mW at the top, of which 27.85 mW in each shard copy
+   * - Static IR drop at virus power, the top's grid
+     - 11.97 mV (1.9% of 0.63 V)
+     - 9.81 mV on VDD, 9.45 mV on VSS
+   * - Static IR drop at 1.25 times virus power, every shard instance with the top
      - 18.9 mV (3% of 0.63 V)
-     - – pending
+     - 14.78 mV on VDD (``u_shard0``), 14.93 mV on VSS (``u_shard3``)
 
 Event stream
 ------------

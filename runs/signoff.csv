@@ -32,4 +32,5 @@ orchid_top,period_ns,1.176
 orchid_top,power_mw,123.244
 orchid_top,setup_slack_ns,0.045068
 orchid_top,synth_cells,16602
+orchid_top,timed_endpoints,48872
 orchid_top,wire_length_um,225086
