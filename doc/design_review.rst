@@ -117,7 +117,7 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - The top's locked ``power.macro_mw`` named ``fakeram_256x128``, which exists at the top only inside the hardened shards. Sign-off's power check stopped on it (``fakeram_256x128 must be a macro of the layout``), and with it the IR check, so the top had no sign-off drop.
      - high
      - The top's limit names only ``fakeram_256x64``, and each hardened shard brings the power of its own run. The pending rows that listed this as a fault of the command leave once those checks pass.
-     - sign-off power and IR at the top: in the release run of commit d979719 power passes (123.2 mW) and IR passes (9.81 mV, 1.56% against 1.9%) after the grid change of runs/top_grid.rst; the build of commit 3d5d980 had missed it at 14.3 mV
+     - sign-off power and IR at the top: in the release run of commit 9b47fbb power passes (123.2 mW) and IR passes (9.81 mV, 1.56% against 1.9%) after the grid change of runs/top_grid.rst; the build of commit 3d5d980 had missed it at 14.3 mV
    * - C2
      - The first synthesis gave 31,514 shard cells at four multipliers and 23,826 at two, against the planned 24,000. Four had been kept only because the hot-key goal of the first lock assumed four.
      - medium
@@ -137,12 +137,12 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - Through the hierarchy the clock spread 256.3 ps against 100 ps and inserted 642.5 ps against 595 ps. A shard alone had 274 ps of insertion and 124 ps of spread, and the last ECO had repaired hold by changing the flavour of clock cells.
      - high
      - The clock is split as in C11, hold is repaired on the data path, and the clock check runs after every ECO.
-     - the project's clock check through the hierarchy at SS: insertion 486.7 ps met, skew 205.2 ps missed (release run of commit d979719; 514.2 and 212.0 ps in the build of commit 3d5d980)
+     - the project's clock check through the hierarchy at SS: insertion 486.8 ps met, skew 205.1 ps missed (release run of commit 9b47fbb; 514.2 and 212.0 ps in the build of commit 3d5d980)
    * - C6
      - Flat timing missed setup by 18.4 ps on ``evt_valid`` to the capture register. The shards' registers arrive later than the top's, and the port budgets count from the mean arrival of all registers.
      - medium
      - Balanced clocks (C5). The reference of the port budgets stays as it is.
-     - flat timing at SS and FF in every mode, met in the release run of commit d979719 (setup +24.4 ps at SS, hold +11.6 ps at FF); the build of commit 3d5d980 missed setup by 12.9 ps on the ingress input, whose ten hold buffers a path left 56 ps of hold unused, and the flow now repairs those inputs with 25 ps of margin
+     - flat timing at SS and FF in every mode, met in the release run of commit 9b47fbb (setup +21.7 ps at SS, hold +12.4 ps at FF); the build of commit 3d5d980 missed setup by 12.9 ps on the ingress input, whose ten hold buffers a path left 56 ps of hold unused, and the flow now repairs those inputs with 25 ps of margin
    * - C7
      - Sign-off setup slack was +1.2 ps at the shard and +9.6 ps at the top, before any change of the grid at the hot spots.
      - medium
@@ -167,7 +167,7 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - The plan took 43 ps of OCV on the clock paths that diverge from the top's registers. The 230 ps from the top's root to a shard pin and the 240 ps inside the shard give 0.1 x 470 = 47 ps, and at the 274 ps measured inside a shard the skew reaches 100.4 ps with no spread beyond 30 ps.
      - medium
      - The tree splits at a root at the middle of the column, about 40 um from every shard pin. The diverging part is then about 280 ps (28 ps of OCV), for about 78 ps of skew and 360 ps of insertion, nominal.
-     - the project's clock check through the hierarchy at SS: insertion 486.7 ps met, skew 205.2 ps missed (release run of commit d979719; 514.2 and 212.0 ps in the build of commit 3d5d980)
+     - the project's clock check through the hierarchy at SS: insertion 486.8 ps met, skew 205.1 ps missed (release run of commit 9b47fbb; 514.2 and 212.0 ps in the build of commit 3d5d980)
    * - C12
      - At two multipliers a single key takes 999 x 6 + 1 = 5,995 cycles for 1,000 events (5,902 measured), against the goal of the first lock, which was set for four multipliers, and no goal on die area was locked.
      - high, for the plan as first read

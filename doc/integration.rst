@@ -76,7 +76,7 @@ A clock aligned to the pin instead would take the whole insertion delay from the
      - 242.5 ps, within 20 ps
 
 The figures are the header of ``orchid_top_func.sdc`` as ``make views`` wrote it from the final database at commit d979719, and sign-off's slack check of the release run reports the same mean arrivals.
-Through the hierarchy the latest register, inside a shard copy, is clocked 486.7 ps after the pin at SS, within the 595 ps of the specification.
+Through the hierarchy the latest register, inside a shard copy, is clocked 486.8 ps after the pin at SS, within the 595 ps of the specification.
 The insertion delay through the hierarchy is limited to 595 ps at SS (Orchid-SLD specification, section Clock and power budgets).
 
 The ``tck`` budgets count from the mean arrival of ``tck`` at the test access port's registers in the same way.
@@ -210,7 +210,7 @@ A chain holds at most 1,500 flops.
 Patterns are shifted and captured with ``test_mode`` at 1, ``scan_en`` at 1 while shifting, and ``clk`` at up to 100 MHz, which is the only rate that the shift mode times.
 ASAP7's scan flop has only an inverting output, so a chain may deliver its input inverted, and the pattern generator needs each chain's parity.
 
-.. list-table:: Scan chains of the final netlist (``make check-scan LEVEL=orchid_top``, release run of commit d979719)
+.. list-table:: Scan chains of the final netlist (``make check-scan LEVEL=orchid_top``, release run of commit 9b47fbb)
    :header-rows: 1
 
    * - Chains

@@ -61,9 +61,11 @@ orchid_top   grt   +20.4  0      15.0  --     0        --     54           Top g
 orchid_top   route +18.3  0      -8.9  0      0        --     --           Top grid at the shard middles
 orchid_top   eco   +20.8  0      7.2   0      --       --     76           Top grid at the shard middles
 orchid_top   final +44.5  0      7.2   0      0        --     --           Top grid at the shard middles
+orchid_top   eco   +19.3  0      7.9   0      --       --     --           Release 1.0
+orchid_top   final +45.1  0      7.4   0      0        --     --           Release 1.0
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
 
-From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does.
+From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 
 The shard's final area is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
 

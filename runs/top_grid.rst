@@ -61,7 +61,7 @@ Sign-off
 
 The top was built again on the new grid (commit 547f73b, with the other changes of that commit) and signed off in a whole run from a clean checkout of commit d750f52 (``make signoff``).
 Its ir check read 9.81 mV (1.56%) on VDD and 9.45 mV (1.50%) on VSS, within the 11.97 mV limit, where the grid before read 14.3 and 13.7 mV.
-The IR maps of that run are ``runs/ir_top_vdd.png`` and ``runs/ir_top_vss.png``.
+The release run on the final database of the slew round read the same drops, and its IR maps are ``runs/ir_top_vdd.png`` and ``runs/ir_top_vss.png`` (run record 'IR hot spots').
 
 Timing before and after the grid change, from sign-off's slack check of the two whole runs (ps, worst setup and hold of each mode and corner):
 
@@ -113,4 +113,4 @@ Timing before and after the grid change, from sign-off's slack check of the two 
 The build also took the flow's ingress margin and the lock-up latches in place of dummy loads, so the setup gain at SS comes mostly from the ingress inputs, which no longer carry ten hold buffers each, and not from the grid.
 The same run read 67.5 ps of clock skew and 29.4 ps of clock slew, and the lock-up latch that broke the clock slew limit before is gone.
 It failed on slew instead: two data nets of the command queues' row registers read 331.5 and 322.0 ps at SS against 320 ps, after the first ECO's full route again.
-A third ECO round (``flow/eco_slew.tcl``) repairs them on the routed database; its results are in the run record 'Top sign-off'.
+A third ECO round (``flow/eco_slew.tcl``) repairs them on the routed database; its results are in the run record 'Release 1.0'.

@@ -5,42 +5,46 @@ It takes one 128-bit order-book event per cycle on a valid/ready stream, keeps t
 The top level, `orchid_top`, parses and weights events, hashes keys to four hardened copies of the shard partition, `orchid_shard`, and merges their alerts.
 Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRAMs, so the design has 26 SRAM macros in all.
 
-![Placed top level at two multipliers: four mirrored shards around the central column, with only repeaters in the channels](runs/placement_top_channels.png)
+![Routed top level: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top.png)
 
-**Status: not signed off.** Since commit f0cc880 the shard has two decay multipliers, and both levels are being built again at that size on the revised floorplan and clock plan. The shard is routed to GDS and signed off (SIGNOFF PASS, 28 checks, runs/shard_two_multipliers.rst): setup +29.1 ps at SS, hold +13.1 ps at FF, a 17,583 um2 die and 2.50 mV of IR drop. The top is placed with its channels kept for the repeaters of crossing nets (runs/placement_top_channels.rst), its clock split at a root at the column's centre, and its scan chains ordered after the tree with 67 lock-up latches (runs/top_two_multipliers.rst). The top is routed to GDS with no router marker, and a whole sign-off run of its final (build of commit 3d5d980) ends with 26 checks passed, LVS and DRC among them (DRC on 214 of 1,066 windows): setup +8.3 ps at SS and hold +7.5 ps at FF in every mode, no slew miss, 123.3 mW, the die within its goal and the shards' own run accepted by the levels check. It is not signed off: one lock-up latch's clock pin reads 60.26 ps of slew against 60 ps at TT, and the static IR drop at the shard copies is 14.3 mV (2.28%) against the top's 1.9%. Through the hierarchy the clock insertion delay is 514.2 ps, within 595 ps, but the project's clock check reads 212.0 ps of skew against 100 ps, flat timing misses the ingress input by 12.9 ps at SS, and the IR check through the hierarchy reads 20.44 mV against 18.9 mV.
+**Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes.
 
-**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas of the four-multiplier build (`make check-targets` on the placed databases of 8147517): shard cells 4,169 um2 and SRAM macros 5,618 um2 in a 165.6 x 118.3 um outline (19,580 um2, 52.0%); top cells 3,636 um2, SRAM macros 1,404 um2 and four shards of 19,580 um2 in 417.1 x 262.5 um. The placed areas at two multipliers will be added once the rebuilt levels are placed. Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each row gives the latest figure of its target, with the run and commit that made it. Layout figures of the four-multiplier build, which is replaced, are in runs/index.rst. A dash means that the figure has not been measured on the two-multiplier build yet.
+Each row gives the latest figure of its target, with the run and commit that made it. "Release run" is `make signoff` in a clean checkout of commit 9b47fbb, which runs sign-off at both levels and then the project's checks (runs/release_1_0.rst). Earlier figures are in runs/index.rst and the run records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +29.1 ps; top +8.3 ps | `signoff run signoff/orchid_shard.toml --record` (runs/shard_two_multipliers.rst); `signoff run signoff/orchid_top.toml` (runs/top_two_multipliers.rst) | shard 04eb71b build; top 3d5d980 build |
-| Hold at SS and FF | 0 ps, 8 ps uncertainty | shard +13.1 ps at FF, +42.3 ps at SS; top +7.5 ps at FF, +16.3 ps at TT | same | same |
-| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,081 ps at SS; top +433.7 ps at SS | same | same |
-| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels (runs/synthesis.rst) | f0cc880 |
-| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | f0cc880 |
-| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | f0cc880 |
-| Alert latency | 18 edges | 18 | same | f0cc880 |
-| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,608 own cells | sign-off's size check; `make synth LEVEL=orchid_top` | 04eb71b |
-| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | `signoff run signoff/orchid_shard.toml --record` | 04eb71b build |
-| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | `make check-floorplan LEVEL=orchid_top` (runs/placement_top_channels.rst) | 3d5d980 |
-| Shard utilization | 52% (50 to 54%) | 52.6% placed (`make check-floorplan`), 53.8% in sign-off's count | same and sign-off | 04eb71b |
-| Channels between shards | at most 10 um, for wires | 7.97 um; at placement 274 of the west channel's 275 cells and 166 of the east channel's 179 are repeaters of crossing nets (3,613 cells in the west channel before) | `make check-floorplan LEVEL=orchid_top` | 3d5d980 |
-| Hold buffers | (a third of the top's own cells in the first pass) | shard 1,250; top 1,787 at the clock tree and 43 at global route, with 67 lock-up latches (7,474 in the first pass) | the flow's logs (runs/index.rst) | 04eb71b, 3d5d980 |
-| Clock skew through the hierarchy | 100 ps at SS | 212.0 ps, missed, on a clock gate's enable path inside the top (sign-off's own clocks check of the top reads 99.4 ps) | `make check-flat` | top 3d5d980 build |
-| Clock insertion delay through the hierarchy | 595 ps at SS | 514.2 ps, met (642.5 ps in the first pass) | same | top 3d5d980 build |
-| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 235.7 ps mean latency, 56.9 ps skew | sign-off's clocks check of the shard | 04eb71b build |
-| Flat timing of both levels | 0 ps, SS and FF, every mode | setup -12.9 ps at SS in func and mbist (the ingress input, 64 endpoints), hold +13.3 ps at FF, shift met | `make check-flat` | top 3d5d980 build |
-| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 2.50 mV (0.40%) at 27.85 mW | sign-off's ir check of the shard | 04eb71b build |
-| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 20.44 mV on VDD (u_shard0) and 20.20 mV on VSS (u_shard3), missed; the top's own drop is 14.3 mV (2.28%) at virus power against its 1.9%, maps in runs/ir_top_vdd.png and runs/ir_top_vss.png | `make check-ir-levels` | top 3d5d980 build |
-| Timing after the last grid change | setup and hold met | - (no grid change at the hot spots yet) | - | - |
-| Slew, capacitance and fanout | slew at most 320 ps | shard passes; top passes (the first pass had 6 pins over); one lock-up latch's clock pin at 60.26 ps against the clock slew limit of 60 ps at TT | sign-off's electrical check | same |
-| Scan chains | at most 1,500 flops | shard 657 to 659; top 1,450 in chains 0 to 3 and 46 or 47 ahead of each shard chain | `make check-floorplan` at each level | 04eb71b, 3d5d980 |
-| DRC and LVS | no class of error beyond a stock block's | shard passes (DRC on 39 of 192 windows); top passes (DRC on 214 of 1,066 windows) | sign-off's drc and lvs checks | same |
-| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks); top 26 passed, not signed off (clocks: one clock pin's slew; ir: 2.28% against 1.9%; record; electrical failed only on a pending row left from the first pass, since removed) | `signoff run` at each level | same |
+| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +29.1 ps; top +45.1 ps | sign-off's slack check, release run | 9b47fbb |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +13.1 ps at FF; top +7.5 ps at FF, +20.2 ps at TT | same | 9b47fbb |
+| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,081 ps at SS; top +453.2 ps at SS | same | 9b47fbb |
+| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9b47fbb |
+| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9b47fbb |
+| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | 9b47fbb |
+| Alert latency | 18 edges | 18 | same | 9b47fbb |
+| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,602 own cells | sign-off's size check | 9b47fbb |
+| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | 9b47fbb |
+| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | 9b47fbb |
+| Shard utilization | 52% (50 to 54%) | 52.6% placed, 53.8% in sign-off's count | `make check-floorplan`; `checks/targets.py` in the release run | 04eb71b; 9b47fbb |
+| SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% | `checks/targets.py` in the release run | 9b47fbb |
+| Channels between shards | at most 10 um, for wires | 7.97 um; at placement 274 of the west channel's 275 cells and 166 of the east channel's 179 are repeaters of crossing nets, and after routing 185 hold buffers of the capture registers lie in the west channel (256 in the build before) | `make check-floorplan LEVEL=orchid_top`, and the same script on the final database (runs/top_grid.rst) | 547f73b |
+| Hold buffers | (a third of the top's own cells in the first pass) | shard 1,149 at the clock tree, 42 at global route and 59 in the ECO; top 1,465, 54 and 76, with 65 lock-up latches (7,474 in the first pass) | the flow's logs (runs/index.rst) | 04eb71b, 547f73b |
+| Clock skew through the hierarchy | 100 ps at SS | 205.1 ps, missed, on a clock gate's enable path inside the top (sign-off's own clocks check of the top reads 68.1 ps, of the shard 56.9 ps) | `checks/clock_tree.py` in the release run | 9b47fbb |
+| Clock insertion delay through the hierarchy | 595 ps at SS | 486.8 ps, met (642.5 ps in the first pass) | same | 9b47fbb |
+| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 235.7 ps mean latency, 56.9 ps skew | sign-off's clocks check of the shard | 9b47fbb |
+| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +21.7 ps at SS, hold +12.4 ps at FF, shift met | `checks/flat_timing.py` in the release run | 9b47fbb |
+| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 2.50 mV (0.40%) at 27.85 mW | sign-off's ir check of the shard | 9b47fbb |
+| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.81 mV on VDD, 9.45 mV on VSS (14.3 mV before the grid change) | sign-off's ir check of the top (runs/top_grid.rst) | 9b47fbb |
+| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.78 mV on VDD (u_shard0), 14.93 mV on VSS (u_shard3); hot spots in runs/ir_hot_spots.rst | `checks/ir_levels.py` in the release run | 9b47fbb |
+| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 to 3.022 mW and 5.023 to 5.025 mW | `checks/ir_map.py` in the release run | 9b47fbb |
+| Timing after the last grid change | setup and hold met | met at both levels: top +45.1 ps setup, +7.5 ps hold; the shard's grid did not change | sign-off's slack check (runs/top_grid.rst) | 9b47fbb |
+| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; clock slew 29.96 ps at the top | sign-off's electrical and clocks checks | 9b47fbb |
+| Scan chains | at most 1,500 flops | shard 657 to 659; top 1,434 to 1,460 in chains 0 to 3 and 703 to 706 through each shard, with 65 lock-up latches, all shifting | `checks/scan_shift.py` at both levels in the release run | 9b47fbb |
+| DRC and LVS | no class of error beyond a stock block's | shard passes (DRC on 39 of 192 windows); top passes (DRC on 214 of 1,066 windows) | sign-off's drc and lvs checks | 9b47fbb |
+| Power under the virus workload | (estimate) | shard 27.85 mW; top 123.2 mW with the four copies (runs/virus.rst) | sign-off's power check; `checks/virus.py` | 9b47fbb |
+| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | release run | 9b47fbb |
 
 ## Building
 
@@ -54,7 +58,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS at both levels is signed off.
 | `make place LEVEL=orchid_shard` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make shard-views` | the shard's abstract and timing views for the top |
 | `make signoff` | both levels to GDS, sign-off of both, and the project's own checks |
-| `make check-scan`, `check-flat`, `check-targets`, `check-ir`, `check-ir-levels`, `check-ir-top` | the project's own checks of what sign-off does not measure (doc/checks.rst); `check-ir-levels` adds each shard copy's drop to the top's at its pins, and `check-ir-top` is the older stand-in, kept as a cross-check |
+| `make check-scan`, `check-flat`, `check-targets`, `check-ir`, `check-ir-levels`, `check-ir-top`, `check-virus` | the project's own checks of what sign-off does not measure (doc/checks.rst); `check-ir-levels` adds each shard copy's drop to the top's at its pins, `check-ir-top` is the older stand-in, kept for grid trials, and `check-virus` gives the power-virus record |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF and a standalone SDC for each mode) in build/views |
 
 Results go to `build/`, which should be a link to a folder outside the checkout.
@@ -72,27 +76,28 @@ A stage runs again only when the content of one of its inputs changes.
 
 ## Closed and open
 
-Closed so far:
+Closed:
 
 - the specification, interface note, plan review and reference model, with the model's own tests
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
-- RTL freeze, and after it the resize of the shard to two decay multipliers (commit f0cc880), on which sign-off's function checks pass at both levels
-- constraints for the func, shift and mbist modes at both levels, which pass sign-off's early checks
-- the shard at two multipliers, routed to GDS and signed off (SIGNOFF PASS)
-- the top's floorplan at 1.6:1 within its area goal, with the channels kept for wires (fences at the channel ends, soft blockages over the channels)
-- the top's clock trunk with the split at the column's centre, and scan chains ordered after the tree with lock-up latches at the top
+- RTL freeze, and after it the resize of the shard to two decay multipliers (commit f0cc880)
+- constraints for the func, shift and mbist modes at both levels
+- both levels routed to GDS and signed off (SIGNOFF PASS) in one `make signoff` from a clean checkout of the release commit
+- the top's floorplan at 1.6:1 within its area goal, with the channels kept for wires
+- the top's clock trunk split at the column's centre, insertion through the hierarchy within 595 ps, and scan chains ordered after the tree with 65 lock-up latches
+- the top's grid strengthened where sign-off's analysis draws the shards' current, with timing met after the change (runs/top_grid.rst)
+- flat timing of both levels in every mode, the IR check through the hierarchy, the scan shift simulation through every chain (4 in the shard, 20 at the top), the SLVT share and the SRAM power floors
+- the power-virus record (runs/virus.rst), the IR hot spots (runs/ir_hot_spots.rst), the hand-off views under `make views` with an SDC that stands alone, and the integration notes
 - the cause of the DRT-1231 stops in incremental routes (runs/drt1231.rst)
-- the project's IR check through the hierarchy, the bump feed points for the top's sign-off IR, and the hand-off SDC that stands alone (`make views`)
 
-Open:
+Open (each is in `signoff/pending` with its figure and cause):
 
-- the top's IR drop at the shard copies (14.3 mV, 2.28% against 1.9%) and the IR check through the hierarchy (20.44 mV against 18.9 mV); the grid over the shards has not been strengthened yet
-- one lock-up latch's clock pin at 60.26 ps of slew against 60 ps at TT
-- the clock skew through the hierarchy (212.0 ps against 100 ps, on a clock gate's enable path) and flat timing of the ingress input (-12.9 ps at SS)
-- hold buffers of the capture registers in the west channel after routing (256), since the soft blockage admits every buffer
-- the shard's scan chains are not yet ordered after its tree with lock-up latches; a trial gave 616 hold buffers against 1,148 (runs/scan_chains.rst), and it comes with the next shard build
-- the fix for DRT-1231 (routing the nets with split pin wires again in the ECO) is not yet in the flow, since the ECO script is shared with the signed-off shard
-- the lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states
-- IR hot spots, timing after the last grid change, the virus-run record and release 1.0
+- the clock skew through the hierarchy: 205.1 ps against 100 ps, on the pair from a top register to the clock pin of the event pipe's advance clock gate, which gates 466 registers through six levels of buffers, and the shards' registers arrive up to 144 ps after the top's earliest; gates cloned to their register groups and a later top tree are the next steps
+- 13 cells other than crossing-net repeaters in the channels at the top's placement, and 185 hold buffers of the capture registers in the west channel after routing, since the soft blockage admits every buffer
 
-Every miss stands in `signoff/pending` with its reason.
+Not done:
+
+- The shard's scan chains are not yet ordered after its tree with lock-up latches, and the ECO does not yet route again the nets whose wire is cut inside their own pin. Both are built and signed off on branch `shard-lockup` (runs/shard_lockup_trial.rst: 619 hold buffers at the clock tree against 1,149, and an incremental ECO route without DRT-1231), and wait for the next build of both levels.
+- The top's first ECO still stops with DRT-1231 and routes its database again from scratch.
+- The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
+- DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
