@@ -39,7 +39,7 @@ CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 orchid_top_layouts := build/orchid_shard/6_final.gds
 
 # Scripts that a level's clock tree stage sources besides flow/cts.tcl
-orchid_shard_cts_files :=
+orchid_shard_cts_files := flow/scan_order.tcl
 orchid_top_cts_files := flow/clock_trunk_orchid_top.tcl flow/scan_order.tcl
 
 # Scripts that a level's scan and global placement stages run on their own
@@ -268,7 +268,7 @@ build/$(1)/6_3_route.odb: build/$(1)/6_3_route.stamp
 # An ECO whose detailed route stops on a pin without access point (DRT-1231)
 # is routed again from its legalized database by flow/eco_reroute.tcl.
 build/$(1)/6_4_eco.stamp: build/$(1)/6_3_route.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_reroute.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/eco_route.tcl flow/split_pin_nets.tcl flow/eco.tcl flow/eco_reroute.tcl
 
 build/$(1)/6_4_eco.odb: build/$(1)/6_4_eco.stamp
 	@rm -f build/$(1)/6_4_eco_reroute.log build/$(1)/6_4_eco_placed.odb

@@ -45,6 +45,10 @@ set scan_exclude {}
 set scan_chain_ports {0 1 2 3}
 set scan_chain_limit 1500
 
+# Chains are ordered again by clock arrival once the tree is built, with
+# lock-up latches between branches.
+set scan_order_script flow/scan_order.tcl
+
 # PLACEMENT
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
