@@ -1,6 +1,5 @@
 source flow/corners.tcl
 source flow/eco_route.tcl
-source flow/split_pin_nets.tcl
 
 # Both corners read the one extraction, since ASAP7 gives a single set of rules.
 open_built_stage 6_3_route $build_dir/6_3_route.spef
@@ -25,20 +24,7 @@ puts "eco: [llength $changed] new or resized cells"
 # ROUTE THE CHANGES
 # Every net on a cell that changed loses its wires and is routed again.
 if {[llength $changed]} {
-  legalize_changes $changed
-  set rerouted [cell_nets $changed]
-  destroy_wires $rerouted
-  set rerouted [dict merge $rerouted [neighbour_nets $changed 1]]
-  destroy_wires $rerouted
-
-  # A kept wire that the route stage cut on a tile edge inside a pin of its
-  # own net stops the incremental route (DRT-1231), so such nets go too.
-  set split [split_pin_nets]
-  destroy_wires $split
-  set rerouted [dict merge $rerouted $split]
-  puts "eco: [dict size $split] nets with a wire cut inside their own pin"
-  puts "eco: [dict size $rerouted] nets routed again"
-  global_route -end_incremental
+  unroute_changes $changed
   # If the detailed route stops (DRT-1231), flow/eco_reroute.tcl routes this
   # database again from scratch.
   save_stage 6_4_eco_placed

@@ -1,3 +1,5 @@
+source flow/split_pin_nets.tcl
+
 # Each instance's master, to find the cells that a repair adds or resizes.
 proc cell_masters {} {
   set masters [dict create]
@@ -95,4 +97,21 @@ proc destroy_wires {nets} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# Legalizes the new and resized cells and takes the wires off every net on
+# them and on their neighbours, and off every net whose kept wire the route
+# stage cut inside a pin of its own (DRT-1231, flow/split_pin_nets.tcl), ahead
+# of the incremental global route's end. The caller then routes in detail.
+proc unroute_changes {changed} {
+  legalize_changes $changed
+  set rerouted [cell_nets $changed]
+  destroy_wires $rerouted
+  set rerouted [dict merge $rerouted [neighbour_nets $changed 1]]
+  destroy_wires $rerouted
+  set split [split_pin_nets]
+  destroy_wires $split
+  set rerouted [dict merge $rerouted $split]
+  puts "eco: [dict size $split] nets with a wire cut inside their own pin, [dict size $rerouted] nets routed again"
+  global_route -end_incremental
 }

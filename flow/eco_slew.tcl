@@ -1,6 +1,5 @@
 source flow/corners.tcl
 source flow/eco_route.tcl
-source flow/split_pin_nets.tcl
 
 # A third round on the top's routed database, for slew. The first ECO's full
 # route again changes wires after its repair, and left two nets over the
@@ -23,19 +22,7 @@ puts "eco: [llength $changed] new or resized cells"
 
 # ROUTE THE CHANGES
 if {[llength $changed]} {
-  legalize_changes $changed
-  set rerouted [cell_nets $changed]
-  destroy_wires $rerouted
-  set rerouted [dict merge $rerouted [neighbour_nets $changed 1]]
-  destroy_wires $rerouted
-
-  # A kept wire that the route stage cut on a tile edge inside a pin of its
-  # own net stops the incremental route (DRT-1231), so such nets go too.
-  set split [split_pin_nets]
-  destroy_wires $split
-  set rerouted [dict merge $rerouted $split]
-  puts "eco: [dict size $split] nets with a wire cut inside their own pin, [dict size $rerouted] nets routed again"
-  global_route -end_incremental
+  unroute_changes $changed
   detailed_route -output_drc $build_dir/6_6_eco_drc.rpt -verbose 1
 }
 puts "eco: [sta::max_slew_violation_count] pins within $slew_margin% of the slew limit after the route"
