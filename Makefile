@@ -248,7 +248,7 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py
 
 # CLOCK TREE AND ROUTING
 build/$(1)/6_1_cts.stamp: build/$(1)/5_place.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/cts.tcl $$($(1)_cts_files)
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/cts.tcl flow/clone_gates.tcl $$($(1)_cts_files)
 
 build/$(1)/6_1_cts.odb: build/$(1)/6_1_cts.stamp
 	$$(call run,build/$(1)/6_1_cts.log,$$($(1)_env) $$(OPENROAD) flow/cts.tcl)

@@ -8,6 +8,14 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# CLOCK GATE COPIES
+# A level that sets gate_group_size copies each larger clock gate once for
+# every group of that many of its registers (flow/clone_gates.tcl).
+if {[info exists gate_group_size]} {
+  source flow/clone_gates.tcl
+  clone_clock_gates $gate_group_size
+}
+
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a macro tree of their own with the
 # clock gates, clocked well before the registers. They come off the clock here

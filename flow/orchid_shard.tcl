@@ -49,6 +49,10 @@ set scan_chain_limit 1500
 # lock-up latches between branches.
 set scan_order_script flow/scan_order.tcl
 
+# Clock gates are copied for each group of at most this many of their
+# registers, so that each copy stands a level or two above its registers.
+set gate_group_size 16
+
 # PLACEMENT
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}

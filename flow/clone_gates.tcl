@@ -1,0 +1,101 @@
+# CLOCK GATE COPIES
+# A clock gate that drives a few hundred registers stands several buffer levels
+# above them, so its clock pin comes well before theirs, and the registers that
+# launch its enable see that difference as skew on the gating check (the event
+# pipe's advance gate in the top's build of commit d899227: 426 registers five
+# levels down, its clock pin about 200 ps before theirs). Ahead of the tree,
+# every gate with more registers than a group holds is copied, one copy for
+# each group of its registers by place, each copy at its group's middle with
+# the gate's own clock, enable and test enable, so that the tree below each
+# copy is a level or two deep. A copy's name is the gate's with _copy and its
+# number.
+#
+# The groups come from halving the registers across the wider side of their
+# box, at the median, until each half holds at most gate_group_size.
+proc gate_groups {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [sink_point $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [sink_point $sink] $axis] [$sink getId] $sink]
+  }
+  set sorted [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [gate_groups [lrange $sorted $half end] $size]]
+}
+
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clone_clock_gates {size} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [gate_groups $sinks $size]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign [sink_point $sink] sink_x sink_y
+        set x [expr {$x + $sink_x / double([llength $group])}]
+        set y [expr {$y + $sink_y / double([llength $group])}]
+      }
+      if {$index == 0} {
+        # The gate itself keeps the first group.
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+        incr copies
+      }
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts "clock gates: [$gate getName] with [llength $sinks] registers in [llength $groups] groups"
+  }
+  puts "clock gates: $copies copies"
+}
