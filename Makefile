@@ -28,7 +28,7 @@ SDC_orchid_top ?= constraints/orchid_top.sdc
 # The top takes the shard's abstract and timing views, written from the routed
 # shard and its extraction. CI writes them from the clock tree stage instead.
 SHARD_VIEW_STAGE ?= 6_final
-SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef \
+SHARD_VIEWS := build/orchid_shard/views/orchid_shard.lef build/orchid_shard/views/orchid_shard_clock.txt \
   $(foreach corner,SS TT FF,build/orchid_shard/views/orchid_shard_$(corner).lib)
 orchid_top_views := $(SHARD_VIEWS)
 
@@ -169,6 +169,7 @@ build/orchid_shard/views/orchid_shard_%.lib: build/orchid_shard/views.stamp
 	  VIEW_STAGE=$(SHARD_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
 
 build/orchid_shard/views/orchid_shard.lef: build/orchid_shard/views/orchid_shard_SS.lib
+build/orchid_shard/views/orchid_shard_clock.txt: build/orchid_shard/views/orchid_shard_SS.lib
 
 # LEVEL STAGES
 define level_rules

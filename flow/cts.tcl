@@ -180,17 +180,24 @@ set delay_step 18.0
 set delay_tolerance 5.0
 set balance_percentile 0.9
 
-# A hardened block's registers lie behind its clock pin by the insertion delay
-# of its slow view, taken midway between its earliest and latest register.
+# A hardened block's registers lie behind its clock pin by the mean late
+# arrival that its views' step writes beside the slow view (flow/views.tcl).
+# The midpoint of the view's earliest and latest insertion, used before, mixes
+# an early and a late figure: in the build of commit d899227 it gave 196.4 ps,
+# where the shards' registers came 227 ps behind their pins in flat timing, and
+# the top's registers ended 39 ps before the shards'.
 set block_latency [dict create]
 foreach lib [dict get $level_libs SS] {
   set text [read [set stream [open $lib]]]
   close $stream
   regexp {\ycell\s*\(\s*"?(\w+)"?\s*\)} $text - cell_name
-  set latencies [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
-  if {[llength $latencies] == 4} {
-    dict set block_latency $cell_name [expr {([lindex $latencies 1] + [lindex $latencies 3]) / 2}]
+  set clock_file [file join [file dirname $lib] ${cell_name}_clock.txt]
+  set text [read [set stream [open $clock_file]]]
+  close $stream
+  if {![regexp -line {^register_latency ([0-9.]+) [0-9]+$} $text - latency]} {
+    error "no register latency in $clock_file"
   }
+  dict set block_latency $cell_name $latency
 }
 
 proc block_of {pin} {
