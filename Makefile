@@ -50,6 +50,11 @@ orchid_shard_scan_files :=
 orchid_top_scan_files := flow/regions_orchid_top.py
 orchid_shard_global_files :=
 orchid_top_global_files := flow/fences_orchid_top.py
+
+# Scripts that a level's placement stage runs on its database after
+# flow/place.tcl: the top's moves the stray cells out of its channels.
+orchid_shard_place_files :=
+orchid_top_place_files := flow/channels_orchid_top.tcl
 FINAL_MODES := func shift mbist
 
 # SYNTHESIS
@@ -226,10 +231,12 @@ build/$(1)/5_2_stitch.odb: build/$(1)/5_2_stitch.stamp
 	$$(call run,build/$(1)/5_2_stitch.log,$$($(1)_env) $$(OPENROAD_PYTHON) flow/scan_stitch.py)
 
 build/$(1)/5_place.stamp: build/$(1)/5_2_stitch.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/place.tcl
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/place.tcl $$($(1)_place_files)
 
 build/$(1)/5_place.odb: build/$(1)/5_place.stamp
 	$$(call run,build/$(1)/5_3_place.log,$$($(1)_env) $$(OPENROAD) flow/place.tcl)
+	$$(foreach script,$$($(1)_place_files),$$(call run,build/$(1)/5_3_$$(basename $$(notdir $$(script))).log,\
+	  $$($(1)_env) $$(OPENROAD) $$(script));)
 
 build/$(1)/5_place_report.stamp: build/$(1)/5_place.odb FORCE
 	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/report.tcl

@@ -1,6 +1,7 @@
 import re
 import sys
 
+from channel_cells import channel_role, is_buffer, kind, x_center, y_center
 from stage import Stage, plain_name
 
 # TARGETS
@@ -56,14 +57,6 @@ def verdict(name, problems):
             print(f"  {problem}")
     else:
         print(f"pass: {name}")
-
-
-def x_center(box):
-    return (box.xMin() + box.xMax()) / 2
-
-
-def y_center(box):
-    return (box.yMin() + box.yMax()) / 2
 
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -199,10 +192,6 @@ verdict("every port on its edge and layer", problems)
 
 
 # SCAN CHAINS
-def is_buffer(inst):
-    return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
-
-
 def next_scan_inputs(net):
     """Scan inputs, shard scan inputs and output ports that a net reaches through
     buffers and inverters. Flops come back as instances, and the others as names."""
@@ -317,19 +306,6 @@ verdict(f"signals on {' to '.join(target['signal_layers'])}, supplies on "
 
 
 # CHANNELS AND FENCES
-# Cells count by the centre of their outline. Netlist cells keep the names that
-# synthesis gave them, and every other cell was inserted by the flow.
-def kind(inst):
-    name = plain_name(inst)
-    if re.fullmatch(r"_\d+_", name) or "." in name or "$" in name:
-        return "logic"
-    if name.startswith("hold"):
-        return "hold buffer"
-    if name.startswith(("clkbuf", "clkload", "clk_")):
-        return "clock buffer"
-    return "repair buffer" if is_buffer(inst) else "inserted logic"
-
-
 def module(name):
     """The first module instance on a hierarchical name."""
     return next((part for part in name.split(".") if part.startswith("u_")), "top")
@@ -361,47 +337,6 @@ def register_module(inst, depth=8):
             break
         frontier = following
     return max(found, key=found.get) if found else "unknown"
-
-
-def repeated_net(inst):
-    """The source and sinks (points in dbu) of the net that a chain of buffers
-    and inverters through inst repeats."""
-    source, sinks, nets, seen = None, [], [], set()
-    net = next((i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet()), None)
-    while net is not None and net.getId() not in seen:
-        seen.add(net.getId())
-        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
-        if net.getBTerms() or not drivers or not is_buffer(drivers[0].getInst()) \
-                or kind(drivers[0].getInst()) == "logic":
-            break
-        net = next((i.getNet() for i in drivers[0].getInst().getITerms()
-                    if i.isInputSignal() and i.getNet()), None)
-    if net is None:
-        return None, [], []
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            source = (bterm.getBBox().xCenter(), bterm.getBBox().yCenter())
-    pending, seen = [net], set()
-    while pending:
-        net = pending.pop()
-        if net.getId() in seen:
-            continue
-        seen.add(net.getId())
-        nets.append(net)
-        for iterm in net.getITerms():
-            cell = iterm.getInst()
-            point = (x_center(cell.getBBox()), y_center(cell.getBBox()))
-            if iterm.isOutputSignal() and not (is_buffer(cell) and kind(cell) != "logic"):
-                source = point
-            elif iterm.isInputSignal():
-                if is_buffer(cell) and kind(cell) != "logic":
-                    pending.extend(i.getNet() for i in cell.getITerms() if i.isOutputSignal() and i.getNet())
-                else:
-                    sinks.append(point)
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                sinks.append((bterm.getBBox().xCenter(), bterm.getBBox().yCenter()))
-    return source, sinks, nets
 
 
 if stage.level == "orchid_top":
@@ -459,20 +394,12 @@ if stage.level == "orchid_top":
                   and x_low <= x_center(inst.getBBox()) <= x_high and y_low <= y_center(inst.getBBox()) <= y_high]
         cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in inside)
         for inst in inside:
-            what = kind(inst)
+            what, owner, nets = channel_role(inst, x_low, x_high)
             if what == "logic":
                 owner = register_module(inst)
-            elif not is_buffer(inst):
-                owner = "other net"
-            else:
-                source, sinks, nets = repeated_net(inst)
-                spans = source is not None and any(
-                    min(source[0], sink[0]) < x_low and max(source[0], sink[0]) > x_high for sink in sinks)
-                if spans:
-                    for net in nets:
-                        if net.getSigType() != "CLOCK":
-                            crossing[net.getName()] = side
-                owner = "crossing net" if spans else "other net"
+            for net in nets:
+                if net.getSigType() != "CLOCK":
+                    crossing[net.getName()] = side
             counts[(what, owner)] = counts.get((what, owner), 0) + 1
             if what not in ("repair buffer", "hold buffer", "clock buffer") or owner != "crossing net":
                 problems.append(f"{side} channel: {plain_name(inst)} ({what}, {owner})")

@@ -6,9 +6,9 @@
 # levels down, its clock pin about 200 ps before theirs). Ahead of the tree,
 # every gate with more registers than a group holds is copied, one copy for
 # each group of its registers by place, each copy at its group's middle with
-# the gate's own clock, enable and test enable, so that the tree below each
-# copy is a level or two deep. A copy's name is the gate's with _copy and its
-# number.
+# the gate's own clock, enable and test enable, so that each copy can drive
+# its registers without a tree below it (flatten_gate_trees, after the tree).
+# A copy's name is the gate's with _copy and its number.
 #
 # The groups come from halving the registers across the wider side of their
 # box, at the median, until each half holds at most gate_group_size.
@@ -98,4 +98,66 @@ proc clone_clock_gates {size} {
     puts "clock gates: [$gate getName] with [llength $sinks] registers in [llength $groups] groups"
   }
   puts "clock gates: $copies copies"
+}
+
+# GATE TREES
+# The tree builder puts two levels of buffers under every gate, however few its
+# registers, which left each copy's clock pin about 85 ps before its registers
+# (shard, clock tree stage of commit 7ded900). Where a gate's tree holds at most
+# a group's registers, its buffers go and the gate, in a stronger flavour,
+# drives the registers itself. The balance step then delays the gate's clock
+# pin to its registers' target, so that the pin comes one gate delay before them.
+proc gate_tree {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lassign [gate_tree [$output getNet]] below_sinks below_buffers
+        lappend sinks {*}$below_sinks
+        lappend buffers {*}$below_buffers
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc flatten_gate_trees {size master} {
+  set block [ord::get_db_block]
+  set flattened 0
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [gate_tree $net] sinks buffers
+    if {![llength $buffers] || [llength $sinks] > $size} {
+      continue
+    }
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    foreach buffer $buffers {
+      set output [$buffer getFirstOutput]
+      set output_net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      odb::dbInst_destroy $buffer
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    incr flattened
+  }
+  puts "clock gates: $flattened gates drive their registers, $removed tree buffers removed"
 }

@@ -46,6 +46,10 @@ if {[info exists clock_trunk_script]} {
     -sink_clustering_enable -no_obstruction_aware
 }
 
+if {[info exists gate_group_size]} {
+  flatten_gate_trees $gate_group_size $gate_tree_cell
+}
+
 # CLOCK PORT
 # A level whose clock pin lies far from the tree's root names a buffer to stand
 # at the pin, which then drives the trunk in place of the pin's own driver.

@@ -50,8 +50,10 @@ set scan_chain_limit 1500
 set scan_order_script flow/scan_order.tcl
 
 # Clock gates are copied for each group of at most this many of their
-# registers, so that each copy stands a level or two above its registers.
+# registers, each copy driving its registers without a tree of its own.
 set gate_group_size 16
+# The flavour of a gate that drives its registers without a tree below it.
+set gate_tree_cell ICGx3_ASAP7_75t_R
 
 # PLACEMENT
 set signal_layers {M2 M6}
