@@ -82,10 +82,9 @@ set scan_chain_margin 50
 set scan_order_script flow/scan_order.tcl
 
 # Clock gates are copied for each group of at most this many of their
-# registers, each copy driving its registers without a tree of its own.
+# registers. The copies keep the tree builder's levels below them
+# (flow/clock_trunk_orchid_top.tcl).
 set gate_group_size 16
-# The flavour of a gate that drives its registers without a tree below it.
-set gate_tree_cell ICGx3_ASAP7_75t_R
 
 # PLACEMENT
 set signal_layers {M2 M7}
