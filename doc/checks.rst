@@ -106,6 +106,7 @@ The ``func`` session at SS also records the clock arrival at every register cloc
 
 - Insertion delay is the latest late arrival of ``clk`` at a flop of either level, with the 5% derate.
 - Skew is OpenSTA's setup skew of ``clk`` over the register pairs of both levels, with clock reconvergence pessimism removed and the clock uncertainty taken out again.
+  OpenSTA counts a clock gate's clock pin as the capture side of its enable's gating check, so a pair from a register to a clock gate enters the figure as well, though the gate is no sink of the tree. Sign-off's port-budget helper leaves clock gates out of the sinks; this check keeps them in, and its log names the pair, so that a gate's pin shows as the figure where it sets it.
 - The spread of all arrivals without pessimism removal, and the earliest and latest arrival at the top's flops, each shard's flops and the SRAM clock pins, are printed for diagnosis.
 
 A level whose ``clk`` net drives more than 64 pins has no tree, and the check fails.
