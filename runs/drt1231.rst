@@ -29,5 +29,27 @@ Fix
 Not checked
 -----------
 
-- The fix is not yet in ``flow/eco.tcl``, since the shard's ECO stage hashes that file and a change would route the signed-off shard again. It goes in with the next rebuild of both levels.
+- The fix went into the ECO with commit c3ce05e (``unroute_changes`` in ``flow/eco_route.tcl``) and was first built with both levels at commit 5250955, below.
 - A detailed route of the saved database with those four nets' wires destroyed (``detailed_route -droute_end_iter 3`` at 6 threads) went through the pass that had stopped, with 640 markers left after it, and was stopped in its fourth pass to free the machine. So the route got past the failing pin, but a whole incremental route with the fix has not been run to its end.
+
+Build of commit 5250955
+-----------------------
+
+The shard's ECO routed 1,037 nets again, three of them from the pin-cut search, and its incremental route ended clean without DRT-1231.
+The top's ECO routed 3,053 nets again, two of them from the search, and its incremental route stopped in its third pass, after 6,598 and 2,108 markers in the first two (about an hour in all):
+
+::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_alert_buffer.g_row\[3\].row_q\[57\]$_DFF_P_/SE does not have access point
+
+The flow then routed the ECO's database again from scratch (``flow/eco_reroute.tcl``).
+
+We read the flop's SE net, ``net6761``, on the database that the ECO saved before its detailed route (``6_4_eco_placed``).
+Its kept wire ends, at x = 172.710 um, on a GCell line that crosses the pin's M2 bar (171.715 to 172.733 um): an M2 stub 9 nm long and 18 nm wide that joins the via over the pin, and the M3 wire above it end there.
+The search took a shape whose length is below its width as running upright, and so looked only at its top and bottom ends, which lie on no line.
+It is the same cut as in the first finding, on a stub instead of a bar.
+
+On branch ``eco-pin-cut`` (commit 43eaa86) the search looks at both ends of every shape in both directions.
+On ``6_4_eco_placed`` it finds ``net6761`` and nothing else, where the search as built finds nothing.
+On the routed databases (``6_3_route``) it finds three nets at the top, where the search as built finds two, and the same three in the shard.
+The branch is not in this build, since the shard's and the top's ECO stages hash the file; an incremental route with it has not been run.

@@ -63,11 +63,22 @@ orchid_top   eco   +20.8  0      7.2   0      --       --     76           Top g
 orchid_top   final +44.5  0      7.2   0      0        --     --           Top grid at the shard middles
 orchid_top   eco   +19.3  0      7.9   0      --       --     --           Release 1.0
 orchid_top   final +45.1  0      7.4   0      0        --     --           Release 1.0
+orchid_shard cts   +23.7  0      15.0  --     --       --     677          Clock gate copies, build 5250955
+orchid_shard grt   +25.2  0      15.2  --     0        --     21           Clock gate copies, build 5250955
+orchid_shard route +38.8  0      10.3  0      0        --     --           Clock gate copies, build 5250955
+orchid_shard eco   +38.7  0      14.7  0      --       --     21           Clock gate copies, build 5250955
+orchid_shard final +38.7  0      14.7  0      0        9,041  --           Clock gate copies, build 5250955
+orchid_top   place +22.4  0      12.4  --     --       --     --           Clock gate copies, build 5250955
+orchid_top   cts   -76.8  -305.1 14.9  --     --       --     1,384        Clock gate copies, build 5250955
+orchid_top   grt   +12.3  0      15.0  --     0        --     50           Clock gate copies, build 5250955
+orchid_top   route +5.6   0      0.8   0      0        --     --           Clock gate copies, build 5250955
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
 
 From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 
-The shard's final area is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
+The rows of build 5250955 come from ``make final`` at each level from an empty build folder at commit 5250955, eight threads (run record 'Clock gate copies, the shards' register latency and the top's channel stage'); the shard's final row is its sign-off run, and its area its cells (3,422.7 um2) and macros. The top's first ECO of that build stopped with DRT-1231 and routed its database again from scratch.
+
+The shard's final area of the earlier build is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
 
 The last top placement row is that of commit 381a589, after the top's overflow scan flops moved into segments ahead of the shard chains (chains 0 to 3 at 1,450 flops). Its figures come from ``make place LEVEL=orchid_top`` in a clean checkout of that commit, and the pictures in doc/images come from the same build.
 

@@ -9,6 +9,8 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 **Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes.
 
+**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, and routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 5250955, runs/clock_gates.rst). Both levels were built with it from an empty build folder at commit 5250955. The shard ends SIGNOFF PASS with setup +38.7 ps and hold +14.7 ps (`signoff run signoff/orchid_shard.toml --record`). The top of that build routed clean, but its first ECO's incremental route stopped with DRT-1231 on a pin that the cut-pin search missed, and the flow routed its database again from scratch; the cause and a fix on branch `eco-pin-cut` are in runs/drt1231.rst. A trial on the routed top showed that the delay buffers at two shards' clock pins cost about 45 ps of skew through the hierarchy (runs/clock_gates.rst). Until the top of this flow is signed off, release 1.0 is the signed-off state, and the table below gives its figures except where a row names commit 5250955.
+
 **RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -17,8 +19,8 @@ Each row gives the latest figure of its target, with the run and commit that mad
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +29.1 ps; top +45.1 ps | sign-off's slack check, release run | 9b47fbb |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +13.1 ps at FF; top +7.5 ps at FF, +20.2 ps at TT | same | 9b47fbb |
+| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +38.7 ps (5250955); top +45.1 ps (9b47fbb) | sign-off's slack check: shard run of the build of 5250955, release run | 5250955; 9b47fbb |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF (5250955); top +7.5 ps at FF, +20.2 ps at TT (9b47fbb) | same | 5250955; 9b47fbb |
 | Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,081 ps at SS; top +453.2 ps at SS | same | 9b47fbb |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9b47fbb |
 | Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9b47fbb |
@@ -29,11 +31,11 @@ Each row gives the latest figure of its target, with the run and commit that mad
 | Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | 9b47fbb |
 | Shard utilization | 52% (50 to 54%) | 52.6% placed, 53.8% in sign-off's count | `make check-floorplan`; `checks/targets.py` in the release run | 04eb71b; 9b47fbb |
 | SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% | `checks/targets.py` in the release run | 9b47fbb |
-| Channels between shards | at most 10 um, for wires | 7.97 um; at placement 274 of the west channel's 275 cells and 166 of the east channel's 179 are repeaters of crossing nets, and after routing 185 hold buffers of the capture registers lie in the west channel (256 in the build before) | `make check-floorplan LEVEL=orchid_top`, and the same script on the final database (runs/top_grid.rst) | 547f73b |
-| Hold buffers | (a third of the top's own cells in the first pass) | shard 1,149 at the clock tree, 42 at global route and 59 in the ECO; top 1,465, 54 and 76, with 65 lock-up latches (7,474 in the first pass) | the flow's logs (runs/index.rst) | 04eb71b, 547f73b |
+| Channels between shards | at most 10 um, for wires | 7.97 um; at placement every cell in them is a repeater of a crossing net (west 276, east 179, worst slew 233.2 ps), and after routing of the release build 185 hold buffers of the capture registers lie in the west channel | `flow/check_floorplan.py` on the top's placement (runs/clock_gates.rst), and the same script on the release build's final database (runs/top_grid.rst) | 5250955; 547f73b |
+| Hold buffers | (a third of the top's own cells in the first pass) | shard 677 at the clock tree, 21 at global route and 21 in the ECO, with 13 lock-up latches; top 1,384, 50 and 63, with 37 lock-up latches (7,474 in the first pass) | the flow's logs (runs/index.rst, runs/clock_gates.rst) | 5250955 |
 | Clock skew through the hierarchy | 100 ps at SS | 205.1 ps, missed, on a clock gate's enable path inside the top (sign-off's own clocks check of the top reads 68.1 ps, of the shard 56.9 ps) | `checks/clock_tree.py` in the release run | 9b47fbb |
 | Clock insertion delay through the hierarchy | 595 ps at SS | 486.8 ps, met (642.5 ps in the first pass) | same | 9b47fbb |
-| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 235.7 ps mean latency, 56.9 ps skew | sign-off's clocks check of the shard | 9b47fbb |
+| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 236.3 ps mean latency, 46.1 ps skew | sign-off's clocks check of the shard | 5250955 |
 | Flat timing of both levels | 0 ps, SS and FF, every mode | setup +21.7 ps at SS, hold +12.4 ps at FF, shift met | `checks/flat_timing.py` in the release run | 9b47fbb |
 | Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 2.50 mV (0.40%) at 27.85 mW | sign-off's ir check of the shard | 9b47fbb |
 | Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.81 mV on VDD, 9.45 mV on VSS (14.3 mV before the grid change) | sign-off's ir check of the top (runs/top_grid.rst) | 9b47fbb |
@@ -89,15 +91,19 @@ Closed:
 - flat timing of both levels in every mode, the IR check through the hierarchy, the scan shift simulation through every chain (4 in the shard, 20 at the top), the SLVT share and the SRAM power floors
 - the power-virus record (runs/virus.rst), the IR hot spots (runs/ir_hot_spots.rst), the hand-off views under `make views` with an SDC that stands alone, and the integration notes
 - the cause of the DRT-1231 stops in incremental routes (runs/drt1231.rst)
+- the shard's scan chains ordered after its tree with 13 lock-up latches, and its ECO routing again the nets whose wire is cut inside their own pin (incremental route clean, build of commit 5250955)
+- clock gates copied per group of at most 16 registers ahead of the tree at both levels, and the shard's copies driving their registers straight (shard clock skew 46.1 ps in sign-off, against 56.9 ps)
+- the top's placement stage that clears its channels of netlist cells: the floorplan check passes at the top's placement (runs/clock_gates.rst)
 
 Open (each is in `signoff/pending` with its figure and cause):
 
 - the clock skew through the hierarchy: 205.1 ps against 100 ps, on the pair from a top register to the clock pin of the event pipe's advance clock gate, which gates 466 registers through six levels of buffers, and the shards' registers arrive up to 144 ps after the top's earliest; gates cloned to their register groups and a later top tree are the next steps
-- 13 cells other than crossing-net repeaters in the channels at the top's placement, and 185 hold buffers of the capture registers in the west channel after routing, since the soft blockage admits every buffer
+- hold buffers in the channels after routing: 185 of the capture registers in the west channel of the release build, since the hold repair after the tree places its buffers without regard to the channels; the placement of commit 5250955 passes the channel check
 
 Not done:
 
-- The shard's scan chains are not yet ordered after its tree with lock-up latches, and the ECO does not yet route again the nets whose wire is cut inside their own pin. Both are built and signed off on branch `shard-lockup` (runs/shard_lockup_trial.rst: 619 hold buffers at the clock tree against 1,149, and an incremental ECO route without DRT-1231), and wait for the next build of both levels.
-- The top's first ECO still stops with DRT-1231 and routes its database again from scratch.
+- The top's first ECO still stops with DRT-1231 and routes its database again from scratch: in the build of commit 5250955 on an M2 stub cut inside a pin, which the cut-pin search missed. The fix is on branch `eco-pin-cut` and waits for the next build (runs/drt1231.rst).
+- The clock tree's delay chain at a shard's clock pin uses the 18 ps step of a lightly loaded buffer, and one buffer there took 36.7 ps; a trial without the two buffers read about 45 ps less skew through the hierarchy (runs/clock_gates.rst). The rule is not yet changed.
+- The top of commit 5250955's flow has not been signed off yet.
 - The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
 - DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
