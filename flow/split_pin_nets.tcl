@@ -30,19 +30,19 @@ proc split_pin_nets {} {
           continue
         }
         set layer [$shape getTechLayer]
-        if {[$shape getDX] > [$shape getDY]} {
-          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-          foreach x [list [$shape xMin] [$shape xMax]] {
-            if {[dict exists $grid_x $x]} {
-              lappend ends $layer $x $y
-            }
+        # Every end of a shape counts, across and along it: a stub shorter than
+        # its width, such as the bit of M2 that joins a via over a pin, is cut
+        # across its short side.
+        set x_middle [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y_middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach x [list [$shape xMin] [$shape xMax]] {
+          if {[dict exists $grid_x $x]} {
+            lappend ends $layer $x $y_middle
           }
-        } else {
-          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-          foreach y [list [$shape yMin] [$shape yMax]] {
-            if {[dict exists $grid_y $y]} {
-              lappend ends $layer $x $y
-            }
+        }
+        foreach y [list [$shape yMin] [$shape yMax]] {
+          if {[dict exists $grid_y $y]} {
+            lappend ends $layer $x_middle $y
           }
         }
       }
