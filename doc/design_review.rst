@@ -127,7 +127,7 @@ The fixes of C3, C4 (at the top), C5, C8, C10, C11 and C13 went into the rebuild
      - The placer filled the 8 um west channel with 3,613 top cells (626 of its 1,375 um2), 915 of them ingress FIFO and parse cells and 1,372 hold buffers. Every incremental route of the top stopped there with DRT-1231, and the six slew misses lie on the FIFO's read nets.
      - high
      - The capture registers are fenced at the west mouth, the channel stage at the column end, and the FIFO and later stages by region in the column. A placement blockage over the rest of each channel admits only repeaters, and the skid buffer is fenced at the east mouth.
-     - cell counts in the channels and slews of the nets that cross them, at placement and after routing (runs/placement_top_channels.rst, runs/top_two_multipliers.rst); after routing the west channel still holds 185 hold buffers of the capture registers (256 in the build before), and the top's first ECO route still stopped with DRT-1231, whose cause is in runs/drt1231.rst; the fix is in the flow since commit c3ce05e and the shard's ECO route was clean in the build of commit 5250955, but the top's stopped again on a stub that the search missed, whose fix is on branch eco-pin-cut; the top's placement of that build passes the channel check (runs/clock_gates.rst)
+     - cell counts in the channels and slews of the nets that cross them, at placement and after routing (runs/placement_top_channels.rst, runs/top_two_multipliers.rst); after routing the west channel still holds 185 hold buffers of the capture registers (256 in the build before), and the top's first ECO route still stopped with DRT-1231, whose cause is in runs/drt1231.rst; the fix is in the flow since commit c3ce05e and the shard's ECO route was clean in the build of commit 5250955, but the top's stopped again on a stub that the search missed, whose fix is in the flow since commit 47dc776 and not yet built; the top's placement of that build passes the channel check (runs/clock_gates.rst)
    * - C4
      - 7,474 hold buffers at the top, a third of its own cells, most of them on scan links between clock branches.
      - medium

@@ -49,7 +49,7 @@ Its kept wire ends, at x = 172.710 um, on a GCell line that crosses the pin's M2
 The search took a shape whose length is below its width as running upright, and so looked only at its top and bottom ends, which lie on no line.
 It is the same cut as in the first finding, on a stub instead of a bar.
 
-On branch ``eco-pin-cut`` (commit 43eaa86) the search looks at both ends of every shape in both directions.
+From commit 47dc776 on, the search looks at both ends of every shape in both directions.
 On ``6_4_eco_placed`` it finds ``net6761`` and nothing else, where the search as built finds nothing.
 On the routed databases (``6_3_route``) it finds three nets at the top, where the search as built finds two, and the same three in the shard.
-The branch is not in this build, since the shard's and the top's ECO stages hash the file; an incremental route with it has not been run.
+The build of commit 5250955 predates it, and an incremental route with it has not been run; it changes the hash of the ECO stages of both levels, so the next build routes their ECOs again.
