@@ -94,3 +94,15 @@ Pictures
 .. figure:: routing_shard_gates.png
 
    The shard's final database, build of commit 5250955 (``make final LEVEL=orchid_shard``).
+
+Top, after the first ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The new route of the first ECO's database ended clean; after it setup +14.8 ps at SS and hold +7.8 ps at FF.
+- The flavour round (``flow/eco_second.tcl``) changed one cell: setup +15.8 ps, hold +7.8 ps.
+- The slew round (``flow/eco_slew.tcl``) found 238 pins within 10% of the slew limit, inserted 26 buffers in 14 nets (28 new or resized cells) and routed 1,061 nets again, seven of them from the pin-cut search. Its incremental route went from 4,206 markers to none without DRT-1231, and no pin was left within 10% of the limit. After it: setup +10.7 ps at SS, hold +9.5 ps at FF.
+- The flow's final report (func): setup +35.6 ps at SS, hold +9.5 ps at FF; shift setup +451.5 ps. The 6,587 registers of the top have a mean clock latency of 351.0 ps at SS (311.7 to 395.3 ps) and 218.9 ps at FF.
+
+.. figure:: routing_top_gates.png
+
+   The top's final database, build of commit 5250955 (``make final LEVEL=orchid_top``).

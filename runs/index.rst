@@ -72,11 +72,15 @@ orchid_top   place +22.4  0      12.4  --     --       --     --           Clock
 orchid_top   cts   -76.8  -305.1 14.9  --     --       --     1,384        Clock gate copies, build 5250955
 orchid_top   grt   +12.3  0      15.0  --     0        --     50           Clock gate copies, build 5250955
 orchid_top   route +5.6   0      0.8   0      0        --     --           Clock gate copies, build 5250955
+orchid_top   eco   +14.8  0      7.8   0      --       --     63           Clock gate copies, build 5250955
+orchid_top   eco   +15.8  0      7.8   --     --       --     --           Clock gate copies, build 5250955
+orchid_top   eco   +10.7  0      9.5   0      --       --     --           Clock gate copies, build 5250955
+orchid_top   final +35.6  0      9.5   --     --       --     --           Clock gate copies, build 5250955
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
 
 From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 
-The rows of build 5250955 come from ``make final`` at each level from an empty build folder at commit 5250955, eight threads (run record 'Clock gate copies, the shards' register latency and the top's channel stage'); the shard's final row is its sign-off run, and its area its cells (3,422.7 um2) and macros. The top's first ECO of that build stopped with DRT-1231 and routed its database again from scratch.
+The rows of build 5250955 come from ``make final`` at each level from an empty build folder at commit 5250955, eight threads (run record 'Clock gate copies, the shards' register latency and the top's channel stage'); the shard's final row is its sign-off run, and its area its cells (3,422.7 um2) and macros. The top's first ECO of that build stopped with DRT-1231 and routed its database again from scratch; its three ``eco`` rows are that first ECO after the new route, the flavour round (one cell) and the slew round (28 cells, 1,061 nets routed again, no DRT-1231), and its ``final`` row is the flow's own report of the final database.
 
 The shard's final area of the earlier build is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
 
