@@ -106,3 +106,17 @@ Top, after the first ECO
 .. figure:: routing_top_gates.png
 
    The top's final database, build of commit 5250955 (``make final LEVEL=orchid_top``).
+- ``flow/check_floorplan.py`` on the top's final database: the east channel holds only repeaters of crossing nets (163 repair and 19 clock buffers) besides fill and tap cells, worst slew of its nets 280.9 ps; the west channel holds 269 repair and 16 clock buffers of crossing nets and also 213 hold buffers and 23 repair buffers of other nets (185 hold buffers in the release build). As in earlier builds, the script's placement items count fill and tap cells as inserted logic and fail on the scan segments that the lock-up latches split, so only its channel figures are read on a final database.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/orchid_top.toml -j 8 --record`` on the top's final database, with the shard's passing run beside it.
+Every check but ``clocks`` passed before the decks ended: setup +35.7 ps at SS (``evt_data[90]`` to ``u_ingress.capture_event_q[90]``), hold +9.5 ps at FF and +15.1 ps at TT, IR on the 480 bump points of each rail, scan shift through all 20 chains (``checks/scan_shift.py orchid_top``: 17,082 scan flops, 89 lock-up latches, longest chain 1,458 flops).
+``clocks`` failed on clock slew at TT:
+
+::
+
+    fail slew/func/TT: 110.47 ps (at most 60), u_alert_merge.alert_credit_q[2]$_SDFF_PN0_/CLK; 4 of 6649 pins over
+
+That register and the lock-up latch ``scan_lockup_29`` hang straight on the third-level tree net ``clknet_3_7_0_clk_regs``, about 45 um from its ``BUFx12`` driver, which also drives 13 leaf buffers. Both are there in the clock tree stage's database already: the tree builder put the register and a dummy load on that net, and the scan order made the dummy load a lock-up latch. It was not found before sign-off. The next build should give such sinks a leaf buffer of their own after the tree. The three items are on the pending list with this cause.
