@@ -9,7 +9,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 **Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes, and on commit f06bfb6 (15 steps).
 
-**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, and routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 5250955, runs/clock_gates.rst). Both levels were built with it from an empty build folder at commit 5250955. The shard ends SIGNOFF PASS with setup +38.7 ps and hold +14.7 ps (`signoff run signoff/orchid_shard.toml --record`). The top of that build routed clean, but its first ECO's incremental route stopped with DRT-1231 on a pin that the cut-pin search missed, and the flow routed its database again from scratch; the cause and its fix, in the flow since commit 47dc776 but not yet built, are in runs/drt1231.rst. The top's sign-off on that build passed every check but one: setup +35.7 ps at SS and hold +9.5 ps at FF, but clock slew reads 110.47 ps against 60 ps on four pins that the tree builder hung on a third-level net (listed in `signoff/pending` with the cause, runs/clock_gates.rst). A trial on the routed top showed that the delay buffers at two shards' clock pins cost about 45 ps of skew through the hierarchy (runs/clock_gates.rst). So release 1.0 stays the signed-off state, and the table below gives its figures except where a row names commit 5250955.
+**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, and routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 5250955, runs/clock_gates.rst). Both levels were built with it from an empty build folder at commit 5250955. The shard ends SIGNOFF PASS with setup +38.7 ps and hold +14.7 ps (`signoff run signoff/orchid_shard.toml --record`). The top of that build routed clean, but its first ECO's incremental route stopped with DRT-1231 on a pin that the cut-pin search missed, and the flow routed its database again from scratch; the cause and its fix, in the flow since commit 47dc776 but not yet built, are in runs/drt1231.rst. The top's sign-off on that build ended SIGNOFF FAIL on one check of 29: setup +35.7 ps at SS and hold +9.5 ps at FF, but clock slew reads 110.47 ps against 60 ps on four pins that the tree builder hung on a third-level net (listed in `signoff/pending` with the cause, runs/clock_gates.rst). A trial on the routed top showed that the delay buffers at two shards' clock pins cost about 45 ps of skew through the hierarchy (runs/clock_gates.rst). So release 1.0 stays the signed-off state, and the table below gives its figures except where a row names commit 5250955.
 
 **RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test.
 
