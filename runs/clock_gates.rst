@@ -112,7 +112,7 @@ Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/orchid_top.toml -j 8 --record`` on the top's final database, with the shard's passing run beside it.
-It ended ``SIGNOFF FAIL orchid_top (not signed off): 28 passed; failed: clocks`` (drc passed after 1,653 s, levels and goals passed) and wrote the top's row of ``runs/signoff.csv``: 124.5 mW, 4,261.3 um2 of the top's own cells, 100,510 um2 of die. The figures: setup +35.7 ps at SS (``evt_data[90]`` to ``u_ingress.capture_event_q[90]``), hold +9.5 ps at FF and +15.1 ps at TT, IR on the 480 bump points of each rail, scan shift through all 20 chains (``checks/scan_shift.py orchid_top``: 17,082 scan flops, 89 lock-up latches, longest chain 1,458 flops).
+It ended ``SIGNOFF FAIL orchid_top (not signed off): 28 passed; failed: clocks`` (drc passed after 1,653 s, levels and goals passed) and wrote the top's row of ``runs/signoff.csv``: 124.5 mW, 4,261.3 um2 of the top's own cells, 100,508 um2 of die. The figures: setup +35.7 ps at SS (``evt_data[90]`` to ``u_ingress.capture_event_q[90]``), hold +9.5 ps at FF and +15.1 ps at TT, IR on the 480 bump points of each rail, scan shift through all 20 chains (``checks/scan_shift.py orchid_top``: 17,082 scan flops, 89 lock-up latches, longest chain 1,458 flops).
 ``clocks`` failed on clock slew at TT:
 
 ::
