@@ -120,3 +120,11 @@ It ended ``SIGNOFF FAIL orchid_top (not signed off): 28 passed; failed: clocks``
     fail slew/func/TT: 110.47 ps (at most 60), u_alert_merge.alert_credit_q[2]$_SDFF_PN0_/CLK; 4 of 6649 pins over
 
 That register and the lock-up latch ``scan_lockup_29`` hang straight on the third-level tree net ``clknet_3_7_0_clk_regs``, about 45 um from its ``BUFx12`` driver, which also drives 13 leaf buffers. Both are there in the clock tree stage's database already: the tree builder put the register and a dummy load on that net, and the scan order made the dummy load a lock-up latch. It was not found before sign-off. The next build should give such sinks a leaf buffer of their own after the tree. The three items are on the pending list with this cause.
+
+Project checks on the sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``checks/flat_timing.py`` (extracted, both levels flat): setup +19.9 ps at SS (``evt_data[90]`` to ``u_ingress.capture_event_q[90]``), hold +9.4 ps at FF, shift setup +663.6 ps; every mode met.
+- ``checks/clock_tree.py``: skew through the hierarchy 188.7 ps against 100 ps (205.1 ps in the release run), insertion 454.2 ps against 595 ps (486.8 ps). Registers at SS: top 291.2 to 392.4 ps, ``u_shard0`` and ``u_shard1`` 351 to 454 ps, ``u_shard2`` and ``u_shard3`` 307.4 to 403.4 ps, SRAMs 291.2 to 438.0 ps. The skew pair is ``u_shard0/u_score.alert_valid_q`` to the clock pin of the top's gate copy ``g_lane[3].u_alert_buffer.g_row[2].u_row_gate.cell_copy2``, with a spread of 163.0 ps over all registers. The two shards with the delay buffer at their pins come about 50 ps after the other two, as the stage predicted and the trial above measured.
+- ``checks/targets.py``: SLVT 26.3% in the shard, 7.8% at the top, 23.1% over the chip; shard utilization 53.6%; channels 7.97 um.
+- ``checks/ir_levels.py``: at 1.25 times virus power, 14.83 mV on VDD (``u_shard0``) and 15.17 mV on VSS (``u_shard3``), within 18.9 mV.

@@ -33,13 +33,13 @@ Each row gives the latest figure of its target, with the run and commit that mad
 | SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% | `checks/targets.py` in the release run | 9b47fbb |
 | Channels between shards | at most 10 um, for wires | 7.97 um; at placement every cell in them is a repeater of a crossing net (west 276, east 179, worst slew 233.2 ps), and after routing of the release build 185 hold buffers of the capture registers lie in the west channel | `flow/check_floorplan.py` on the top's placement (runs/clock_gates.rst), and the same script on the release build's final database (runs/top_grid.rst) | 5250955; 547f73b |
 | Hold buffers | (a third of the top's own cells in the first pass) | shard 677 at the clock tree, 21 at global route and 21 in the ECO, with 13 lock-up latches; top 1,384, 50 and 63, with 37 lock-up latches (7,474 in the first pass) | the flow's logs (runs/index.rst, runs/clock_gates.rst) | 5250955 |
-| Clock skew through the hierarchy | 100 ps at SS | 205.1 ps, missed, on a clock gate's enable path inside the top (sign-off's own clocks check of the top reads 68.1 ps, of the shard 56.9 ps) | `checks/clock_tree.py` in the release run | 9b47fbb |
-| Clock insertion delay through the hierarchy | 595 ps at SS | 486.8 ps, met (642.5 ps in the first pass) | same | 9b47fbb |
+| Clock skew through the hierarchy | 100 ps at SS | 188.7 ps, missed, on a shard register into the gating check of a top clock gate copy, with two shards 50 ps late behind an oversized delay step (runs/clock_gates.rst) | `checks/clock_tree.py` on the sign-off runs of the build of 5250955 | 5250955 |
+| Clock insertion delay through the hierarchy | 595 ps at SS | 454.2 ps, met (642.5 ps in the first pass) | same | 5250955 |
 | Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 236.3 ps mean latency, 46.1 ps skew | sign-off's clocks check of the shard | 5250955 |
-| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +21.7 ps at SS, hold +12.4 ps at FF, shift met | `checks/flat_timing.py` in the release run | 9b47fbb |
+| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +19.9 ps at SS, hold +9.4 ps at FF, shift met | `checks/flat_timing.py` on the sign-off runs of the build of 5250955 | 5250955 |
 | Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 2.50 mV (0.40%) at 27.85 mW | sign-off's ir check of the shard | 9b47fbb |
 | Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.81 mV on VDD, 9.45 mV on VSS (14.3 mV before the grid change) | sign-off's ir check of the top (runs/top_grid.rst) | 9b47fbb |
-| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.78 mV on VDD (u_shard0), 14.93 mV on VSS (u_shard3); hot spots in runs/ir_hot_spots.rst | `checks/ir_levels.py` in the release run | 9b47fbb |
+| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.83 mV on VDD (u_shard0), 15.17 mV on VSS (u_shard3); hot spots of release 1.0 in runs/ir_hot_spots.rst | `checks/ir_levels.py` on the sign-off runs of the build of 5250955 | 5250955 |
 | SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 to 3.022 mW and 5.023 to 5.025 mW | `checks/ir_map.py` in the release run | 9b47fbb |
 | Timing after the last grid change | setup and hold met | met at both levels: top +45.1 ps setup, +7.5 ps hold; the shard's grid did not change | sign-off's slack check (runs/top_grid.rst) | 9b47fbb |
 | Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; clock slew 29.96 ps at the top | sign-off's electrical and clocks checks | 9b47fbb |
@@ -97,7 +97,7 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- the clock skew through the hierarchy: 205.1 ps against 100 ps, on the pair from a top register to the clock pin of the event pipe's advance clock gate, which gates 466 registers through six levels of buffers, and the shards' registers arrive up to 144 ps after the top's earliest; gates cloned to their register groups and a later top tree are the next steps
+- the clock skew through the hierarchy: 188.7 ps against 100 ps in the build of commit 5250955 (205.1 ps in release 1.0), on the pair from a shard register to the clock pin of a top clock gate copy, which keeps the tree builder's levels below it, with two shards about 50 ps late behind a delay buffer that took twice the balance rule's step; the next steps are a chain rule that keeps a block's buffer only where it brings the block nearer the target, and gate copies nearer their registers at the top
 - hold buffers in the channels after routing: 185 of the capture registers in the west channel of the release build, since the hold repair after the tree places its buffers without regard to the channels; the placement of commit 5250955 passes the channel check
 
 Not done:
