@@ -17,6 +17,8 @@ if {[llength $shard_clocks] != 4} {
 # TREE OF THE TOP'S REGISTERS
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -no_obstruction_aware
+source flow/clock_leaves.tcl
+clock_leaves [$block findNet clk] [lindex $clock_buffers 0]
 
 # ROOT
 # The root stands at the middle of the four shard clock pins, which is the

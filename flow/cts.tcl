@@ -315,26 +315,70 @@ while {[llength $level]} {
 # Each hardened block gets a chain of its own at its clock pin. A long chain
 # runs slower than the estimate per buffer, so it grows in rounds, each taking
 # two thirds of what is left, until the block's registers are within half a
-# buffer of the target.
+# buffer of the target. A round's buffers stay only where they bring the
+# block's registers nearer the target than they were: in the build of commit
+# 5250955, one BUFx2 at each of two shards' pins, put there for 10 to 13 ps,
+# took 36.7 ps and left those shards about 25 ps past the target, which cost
+# about 45 ps of skew through the hierarchy (run record 'Clock gate copies, the
+# shards' register latency and the top's channel stage').
+proc block_early {pin} {
+  global target block_latency
+  return [expr {$target - [get_property $pin arrival_max_rise] - [dict get $block_latency [block_of $pin]]}]
+}
+
+proc remove_delays {iterm count} {
+  for {set step 0} {$step < $count} {incr step} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      error "balance: [[$iterm getInst] getName] has no delay buffer of its own to remove"
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set settled {}
 foreach round {1 2 3 4 5 6} {
   set delays {}
   foreach pin $clock_pins {
-    set cell [block_of $pin]
-    if {$cell eq ""} {
+    if {[block_of $pin] eq "" || [lsearch -exact $settled $pin] >= 0} {
       continue
     }
-    set early [expr {$target - [get_property $pin arrival_max_rise] - [dict get $block_latency $cell]}]
+    set early [block_early $pin]
     if {$early > $delay_step / 2} {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      lappend delays [$inst findITerm [get_property $pin lib_pin_name]] \
-        [expr {max(1, int($early / $delay_step * 2 / 3))}]
+      lappend delays $pin [$inst findITerm [get_property $pin lib_pin_name]] \
+        [expr {max(1, int($early / $delay_step * 2 / 3))}] $early
     }
   }
-  foreach {iterm steps} $delays {
+  if {![llength $delays]} {
+    break
+  }
+  foreach {pin iterm steps early} $delays {
     insert_delays $iterm $steps
   }
   global_connect
   estimate_parasitics -placement
+  set removed 0
+  foreach {pin iterm steps early} $delays {
+    set now [block_early $pin]
+    if {abs($now) >= abs($early)} {
+      puts [format "balance: %d delay buffers at %s taken off again (%.1f ps early before, %.1f ps after)" \
+        $steps [get_full_name $pin] $early $now]
+      remove_delays $iterm $steps
+      lappend settled $pin
+      incr removed
+    }
+  }
+  if {$removed} {
+    global_connect
+    estimate_parasitics -placement
+  }
 }
 foreach pin $clock_pins {
   set cell [block_of $pin]
