@@ -255,7 +255,7 @@ Checks
 - no cell within the macro halo
 - macro columns in order, with their orientations, pin edges and the north edge, and the four shard copies in their corners with channels of at most 10 um
 - every port on its edge, half and layer
-- every scan flop on exactly one chain, chains 0 to 3 from ``scan_in`` to ``scan_out`` of one index within 1,500 flops, and in the top each chain ``4k+4+j`` through a segment of top flops into ``scan_in[j]`` of ``u_shard<k>`` and from its ``scan_out[j]`` straight to the port, with segments that differ by at most one flop
+- every scan flop on exactly one chain, chains 0 to 3 from ``scan_in`` to ``scan_out`` of one index within 1,500 flops, and in the top each chain ``4k+4+j`` through a segment of top flops into ``scan_in[j]`` of ``u_shard<k>`` and from its ``scan_out[j]`` straight to the port, with segments that differ by at most one flop. The trace passes buffers, inverters and the lock-up latches that the clock tree stage adds (``D`` to ``Q``), so the item also reads databases after the tree: on the top's global-route database of the build of commit f194b60 it passed, and on a copy of it with the output of ``scan_lockup_3`` disconnected it failed (chain 11 ends after 47 flops). Before that change the item failed on every database after the tree, since it stopped at the first latch.
 - signal layers up to M6 in the shard and M7 in the top, and supply straps only on the layers of the tables above
 
 The channel widths of the column gaps, the halo of the touch SRAMs and the placement density inside the column are not checked.

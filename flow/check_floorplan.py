@@ -194,7 +194,8 @@ verdict("every port on its edge and layer", problems)
 # SCAN CHAINS
 def next_scan_inputs(net):
     """Scan inputs, shard scan inputs and output ports that a net reaches through
-    buffers and inverters. Flops come back as instances, and the others as names."""
+    buffers, inverters and the lock-up latches that the clock tree stage adds
+    (D to Q). Flops come back as instances, and the others as names."""
     found, nets, seen = [], [net], set()
     while nets:
         net = nets.pop()
@@ -213,7 +214,7 @@ def next_scan_inputs(net):
                 found.append(inst)
             elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
                 found.append(f"{inst.getName()}/{pin}")
-            elif is_buffer(inst):
+            elif is_buffer(inst) or (inst.getMaster().getName().startswith("DLL") and pin == "D"):
                 nets.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
     return found
 
