@@ -192,7 +192,7 @@ The top's power and ir checks used to stop with "fakeram_256x128 must be a macro
 The limit now names only ``fakeram_256x64``, and each shard copy takes the power of the shard's own run, whose report the top's configuration names under the shard's ``[[macro]]``.
 ``python3 checks/ir_top.py [RUN]`` stood in for both checks while they stopped.
 Sign-off's ir check has since run on the top's final database with the bumps in ``[power]`` ``sources``, and it alone judges the top's drop.
-We keep the stand-in for two uses: its analysis solves trial grids (``runs/trials/grid_drop.py``, run record 'Top grid at the shard middles'), and with the shard pins cut into pieces it shows the drop of the copies as they draw their current along the pins, which sign-off's analysis does not model.
+The stand-in stays for two uses: its analysis solves trial grids (``runs/trials/grid_drop.py``, run record 'Top grid at the shard middles'), and with the shard pins cut into pieces it shows the drop of the copies as they draw their current along the pins, which sign-off's analysis does not model.
 It solves the static drop of the top's grid on VDD and VSS with OpenROAD's own power-grid analysis (``analyze_power_grid``), from the bumps to the shard pins and the top's own cells.
 A run takes about five minutes on four threads, most of it in the analysis of the two rails.
 
@@ -248,7 +248,7 @@ The check leaves out:
 - electromigration
 
 The SRAM figures are estimates, so every drop here is an estimate too.
-On the final database of commit c07ed9c, with the instance power of ``signoff run signoff/orchid_top.toml --only power,ir`` on that database, we measured:
+On the final database of commit c07ed9c, with the instance power of ``signoff run signoff/orchid_top.toml --only power,ir`` on that database, the figures were:
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ Mutants
 Sign-off's mutant check is not one of these scripts, but its survivors are recorded here.
 It builds the bench on the RTL as Yosys reads it and switches on one mutant at a time, in all four copies at once for a shard mutant.
 The bench sees only the top's ports, so a mutant that changes nothing there cannot be caught.
-Our last runs with the default draw, at two decay multipliers (commit f0cc880 and the sign-off runs of the builds of commits 04eb71b and 3d5d980), gave these figures. The tables below the first one also keep the survivors of the four-multiplier runs.
+The last runs with the default draw, at two decay multipliers (commit f0cc880 and the sign-off runs of the builds of commits 04eb71b and 3d5d980), gave these figures. The tables below the first one also keep the survivors of the four-multiplier runs.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ In test mode each SRAM wrapper returns a register that captures the write data i
 The bench used to hold ``test_mode`` at 0, so nothing read that register.
 Run ``mbist`` now ends with one more whole March C- run with ``test_mode`` at 1 and ``scan_en`` at 0.
 All macros are then written alike and every read comes from a bypass register, so the run requires the 26 fail bits of MBIST_STATUS to agree.
-In our runs they all stay clear.
+In these runs they all stay clear.
 With bit 79 stuck, the first keyed-state macro of every shard fails alone and the run fails.
 
 This run is not one of the timed modes, because ``mbist`` holds ``test_mode`` at 0 and ``shift`` runs the clock at 10 ns.
@@ -384,9 +384,9 @@ Its inputs, the product stage and the multipliers' second half, change only at a
 - The top takes a shard's ``alert_data`` only with its ``alert_valid``.
 - With ``scan_en`` at 1 the gate is open in the unmutated design as well.
 
-The mutant therefore changes power and nothing at the top's ports, and we treat it as equivalent.
+The mutant therefore changes power and nothing at the top's ports, and it is listed as equivalent.
 Scan capture on the netlist would see it on ``scan_out``, but the RTL ties ``scan_out`` to 0, since the chains are stitched after placement, and the scan check above only shifts.
-We compared every top output at both edges of ``clk`` in all twelve runs, from zeros, ones and random starts, with and without the mutant, and the traces were the same.
+Every top output was compared at both edges of ``clk`` in all twelve runs, from zeros, ones and random starts, with and without the mutant, and the traces were the same.
 It stays a listed survivor.
 
 Tick taken as a configuration write

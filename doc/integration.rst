@@ -37,7 +37,7 @@ Notes on the views:
 - ``flow/check_sdc.tcl`` then reads the written SDC in a fresh session in which ``source`` is disabled. It fails unless worst and total slack for setup and hold, and the worst slack from every input and to every output, equal those of the original within 0.01 ps at every corner. Its report is ``build/LEVEL/handoff_sdc_MODE.txt``.
 - The sign-off command times each corner in a session of its own, and there the register nearest the mean can differ from corner to corner. The handed-over SDC takes one register for all three corners, the one nearest the mean at all of them, so a port budget can differ from the sign-off run's by that register's distance from the mean. The header gives that distance at each corner. Before the tree is built it is large (-124.2 ps at SS and +126.1 ps at FF on the placed shard, commit 7a3be50), so only an SDC written from the final database serves.
 
-We ran the SDC generator and its check on the synthesized top (``make views-sdc LEVEL=orchid_top HANDOFF_STAGE=1_synth``, with the shard's views from its placed database) and on the placed shard (``make views-sdc LEVEL=orchid_shard HANDOFF_STAGE=5_place``), at commit fef9082.
+The SDC generator and its check ran on the synthesized top (``make views-sdc LEVEL=orchid_top HANDOFF_STAGE=1_synth``, with the shard's views from its placed database) and on the placed shard (``make views-sdc LEVEL=orchid_shard HANDOFF_STAGE=5_place``), at commit fef9082.
 In func, shift and mbist every figure of the standalone SDC equalled the original's at SS, TT and FF, among them 486 port-path figures at each corner of the top and 410 of the shard.
 The shard's Liberty files and LEF written from its placed database (commit 50696ca) equal byte for byte those that the top's flow reads.
 ``make views`` built every view of both levels from their final databases, the shard's at commit 547f73b (build of commit 04eb71b) and the top's at commit d979719 (build of commit d899227).
@@ -156,11 +156,11 @@ Each clock domain has its own reset, and neither resets the other.
 
 ``clk`` must run while ``rst_n`` is low, because the registers behind the synchronizer have synchronous reset.
 The reset path takes two rising edges (the block's reset register, then the logic behind it), and the shortest reset that the bench runs holds ``rst_n`` low for seven.
-We therefore ask for at least seven rising edges of ``clk`` with ``rst_n`` low.
+The block therefore needs at least seven rising edges of ``clk`` with ``rst_n`` low.
 After release every SRAM is cleared in 256 cycles, and ``evt_ready`` rises about 260 cycles after release, once every shard has returned its credits.
 Events in flight and alerts not yet taken are lost.
 
-At power-up we expect this order:
+At power-up the block expects this order:
 
 #. Supply up, with ``rst_n`` and ``trst_n`` low and ``clk`` running.
 #. ``trst_n`` released, or held low for as long as test access is not used. The port is then in Test-Logic-Reset and cannot start a memory test.
@@ -244,7 +244,7 @@ The top's grid ends in M9 straps under the bumps, and the shard's supply pins ar
 The bumps of each rail stand 50 um apart.
 VDD bump columns lie at 12.5 um plus a multiple of 50 um from the die's west edge, and VSS columns 25 um further east, with the rows offset by 25 um as well.
 Three 1.6 um M9 straps run under each column, 5 um apart, so a 16 um pad meets all three.
-We take each bump as a 16 um square pad fed wherever an M9 strap runs under it, and the IR-drop results rest on that model.
+Each bump is taken as a 16 um square pad fed wherever an M9 strap runs under it, and the IR-drop results rest on that model.
 A package with smaller pads or fewer bumps must be checked again.
 
 .. list-table:: SRAM power at 850 MHz (Orchid-SLD specification, section Clock and power budgets)

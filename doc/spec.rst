@@ -3,7 +3,7 @@ Orchid-SLD specification
 
 Orchid-SLD flags layering, where a participant rests orders away from the touch on one side of the book and cancels them while fills arrive on the other side.
 It takes one 128-bit event per cycle at 850 MHz and raises a 64-bit alert when the cancels of a participant on one instrument turn layered.
-We build it in ASAP7 as a top level, ``orchid_top``, with four hardened copies (``u_shard0`` to ``u_shard3``) of one shard partition, ``orchid_shard``.
+It is built in ASAP7 as a top level, ``orchid_top``, with four hardened copies (``u_shard0`` to ``u_shard3``) of one shard partition, ``orchid_shard``.
 
 The top parses events, keeps the best bid and offer of 512 instruments, weights each new order by its distance from the touch, hashes each participant-instrument key to a shard and an entry, and merges the shards' alerts.
 Each shard keeps 1,024 live-order records and 512 keyed-state entries, decays each entry by the time since its last update, adds the weighted quantity and scores the result.
@@ -339,7 +339,7 @@ Shard
 The outline follows from the placed cell and macro area at 52% utilization, and the die may be at most 18,100 um2.
 The four-multiplier build was placed in 165.6 x 118.3 um (19,580 um2).
 At two multipliers the outline comes from an estimate of that area: a core of 408 rows by 2,859 sites (154.386 x 110.16 um) in a die of 156.546 x 112.32 um (17,583 um2).
-From the outer edge inward we place one order-record stack (two macros, pins inward), the order logic, the second stack facing it, the first keyed-state macro, the state datapath with the decay multipliers, the second keyed-state macro facing it, and last the port strip with the FIFOs and scoring.
+From the outer edge inward stand one order-record stack (two macros, pins inward), the order logic, the second stack facing it, the first keyed-state macro, the state datapath with the decay multipliers, the second keyed-state macro facing it, and last the port strip with the FIFOs and scoring.
 Macros sit against the edge away from the channel.
 A 28 um band on the channel side holds the clock root and the connections between the strips.
 The master is laid out as the north-west copy, and the other copies are mirrored (south-west ``MX``, north-east ``MY``, south-east ``R180``).

@@ -11,7 +11,7 @@ Every incremental detailed route of the top stopped with DRT-1231, in the four-m
 Cause
 -----
 
-We read the database that the ECO saved just before its detailed route (``6_4_eco_placed``) against the routed one (``6_3_route``).
+The database that the ECO saved just before its detailed route (``6_4_eco_placed``) was compared with the routed one (``6_3_route``).
 
 - The failing flop (SDFHx1 at 195.426, 79.920 um) and every cell within 3 um of it are unchanged. The ECO destroyed only the wire of its D net. Its SE net, ``net6662``, kept its routed wire.
 - The first route left that wire cut at x = 196.650 um, inside the SE pin's M2 bar, with no extension at the cut. The piece on the other side ends at the pin's preferred access point (196.641 um, from ``pin_access`` on the saved database).
@@ -44,7 +44,7 @@ The top's ECO routed 3,053 nets again, two of them from the search, and its incr
 
 The flow then routed the ECO's database again from scratch (``flow/eco_reroute.tcl``).
 
-We read the flop's SE net, ``net6761``, on the database that the ECO saved before its detailed route (``6_4_eco_placed``).
+The flop's SE net, ``net6761``, was read on the database that the ECO saved before its detailed route (``6_4_eco_placed``).
 Its kept wire ends, at x = 172.710 um, on a GCell line that crosses the pin's M2 bar (171.715 to 172.733 um): an M2 stub 9 nm long and 18 nm wide that joins the via over the pin, and the M3 wire above it end there.
 The search took a shape whose length is below its width as running upright, and so looked only at its top and bottom ends, which lie on no line.
 It is the same cut as in the first finding, on a stub instead of a bar.
@@ -52,4 +52,7 @@ It is the same cut as in the first finding, on a stub instead of a bar.
 From commit 47dc776 on, the search looks at both ends of every shape in both directions.
 On ``6_4_eco_placed`` it finds ``net6761`` and nothing else, where the search as built finds nothing.
 On the routed databases (``6_3_route``) it finds three nets at the top, where the search as built finds two, and the same three in the shard.
-The build of commit 5250955 predates it, and an incremental route with it has not been run; it changes the hash of the ECO stages of both levels, so the next build routes their ECOs again.
+The build of commit 5250955 predates it, and an incremental route with it had not been run then; it changes the hash of the ECO stages of both levels, so the next build routes their ECOs again.
+
+In the top's build of commit f194b60 (run record 'Own clock leaves and the block-pin delay rule') the first ECO ran with it: the search found four nets, 2,744 nets were routed again, and the incremental route went from 6,097 markers after its first pass to none, without DRT-1231 (77 minutes at eight threads). The shard's ECO stage ran again with it and gave a database byte-identical to that of the build of commit 5250955.
+

@@ -54,7 +54,7 @@ second repair after legalization          none             +6.5      --
 
 - The 28 um fence stopped global placement on divergence (GPL-0307).
 - The 14 um fence could not be legalized (DPL-0017 on ``u_ingress.capture_valid_q``). The shard halos leave rows on only about 4 um of the 8 um channel.
-- The 6 um fence met timing, but it shut the capture registers out of the channel mouth and pushed them down the west margin, for 31% more wire. We kept the placement without fences.
+- The 6 um fence met timing, but it shut the capture registers out of the channel mouth and pushed them down the west margin, for 31% more wire. The placement without fences was kept.
 
 A global route of the last placement, run only for this record, reported no overflow, with 6.8% of the M2 to M7 resources used and none of M7.
 The column logic gathers around the touch SRAMs at about 40% density between 80 and 190 um from the south edge.

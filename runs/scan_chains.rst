@@ -1,7 +1,7 @@
 Top placement with rebalanced chains
 ====================================
 
-We re-stitched both levels to fix two faults in the scan chains, and placed the top again with chains that fit the limit.
+Both levels were stitched again to fix two faults in the scan chains, and the top was placed again with chains that fit the limit.
 
 Cause
 -----
@@ -87,7 +87,7 @@ Not checked
 Chains ordered by clock branch
 ==============================
 
-We ordered the chains of both levels again after the clock tree, by the clock net of each flop, and put lock-up latches on the links between branches that hold repair would otherwise pad.
+The chains of both levels are ordered again after the clock tree, by the clock net of each flop, with lock-up latches on the links between branches that hold repair would otherwise pad.
 Both levels were run through the clock-tree stage with and without the new step, on the same placement and 3 threads.
 
 Cause

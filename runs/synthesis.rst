@@ -2,7 +2,7 @@ Synthesis and the number of decay multipliers
 =============================================
 
 The shard's only sizing parameter, ``DECAY_MULS``, sets how many 24 x 16 decay multipliers each shard has.
-We synthesized the shard at 2 and at 4 with the flow's own script (``make synth LEVEL=orchid_shard``, ``DECAY_MULS=2`` on the command line for the trial), and simulated the bench on a copy of the RTL with the default changed to 2.
+The shard was synthesized at 2 and at 4 with the flow's own script (``make synth LEVEL=orchid_shard``, ``DECAY_MULS=2`` on the command line for the trial), and the bench was simulated on a copy of the RTL with the default changed to 2.
 
 Figures
 -------
