@@ -40,12 +40,60 @@ Clock tree stage (``build/orchid_top/6_1_cts.log``):
 - The scan order put 30 lock-up latches in, 14 of them in place of dummy loads, and removed 54 buffers; hold repair then inserted 1,328 buffers (1,384 in the build of commit 5250955). After repair: setup -11.3 ps at SS (total -24.5 ps), hold +14.9 ps at FF.
 - Global route: no overflow; 58 hold buffers; after repair setup +19.8 ps at SS and hold +15.0 ps at FF (+12.3 and +15.0 ps in the build of commit 5250955).
 - ``flow/check_floorplan.py`` on the global-route database: 9 of 10 items pass, among them all 20 scan chains through their lock-up latches (commit 5e2d604). The channel item fails on 19 port input buffers (``input5488`` and others, repair buffers of nets that do not cross the channel) that lie in the west channel; no hold buffer lies in either channel at this stage.
+- Detailed route: no markers after its passes, 65 minutes at eight threads; on its extraction setup +4.5 ps at SS and hold -0.1 ps at FF (one endpoint, repaired by the ECO).
+- First ECO: 100 new or resized cells (76 hold buffers), 2,744 nets routed again, four of them from the pin-cut search of commit 47dc776. Its incremental route went from 6,097 markers after the first pass to none, without DRT-1231, in 77 minutes. After it: setup +14.5 ps at SS, hold +14.7 ps at FF.
+- Flavour round: no cell changed; setup +17.1 ps at SS, hold +13.3 ps at FF on its own extraction.
+- Slew round: 265 pins within 10% of the slew limit, 29 buffers in 16 nets (32 new or resized cells), 1,285 nets routed again, one from the pin-cut search; the incremental route went from 3,480 markers to none without DRT-1231 in 68 minutes, and no pin was left within 10% of the limit. After it: setup +13.3 ps at SS, hold +14.7 ps at FF.
+- The flow's final report (``build/orchid_top/6_final_timing.txt``): func setup +38.9 ps at SS and hold +14.7 ps at FF, shift setup +446.4 ps, mbist as func. The 6,580 registers of the top have a mean clock latency of 356.8 ps at SS (329.3 to 408.5 ps) and 223.9 ps at FF.
+- ``flow/check_floorplan.py`` on the final database: 9 of 10 items pass, the scan chains among them. The channel item fails on the same 19 port input buffers of ``evt_data`` in the west channel as at global route; no hold buffer of another net lies in either channel (213 in the build of commit 5250955). The hold repair of the tree stage puts the ingress inputs' hold buffers on the sites next to the west pins, and legalization pushes the port buffers east into the channel mouth. The worst slew of the nets that cross a channel is 124.8 ps in the west and 267.5 ps in the east, within 320 ps.
+
+.. figure:: routing_top_leaves.png
+
+   The top's final database, build of commit f194b60 (``make final LEVEL=orchid_top``).
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/orchid_top.toml -j 14 --record`` on the top's final database, with the shard's passing run of the build of commit 5250955 beside it.
+A first run stopped at its clocks check, since the three pending rows of the clock slew no longer had a miss under them ("nothing fails under the pending row ...: remove the row"); the rows were removed and the run started again.
+That second run ended ``SIGNOFF FAIL orchid_top (not signed off): 28 passed; failed: routing`` (drc passed after 1,139 s on 214 of 1,066 windows, lvs, levels and goals passed), and wrote the top's row of ``runs/signoff.csv``.
+
+- Clocks passed: clock slew 24.3 ps at most (110.47 ps in the build of commit 5250955), sign-off's clock skew 79.2 ps, mean latency 356.8 ps at SS.
+- Setup +39.3 ps at SS (+129.3 ps at TT), hold +14.7 ps at FF and +21.1 ps at TT in func and mbist; shift setup +446.4 ps at SS.
+- IR drop 9.84 mV (1.56%), 124.44 mW under the virus load, 4,256.0 um2 of the top's own cells, 228,615 um of wire.
+- ``routing`` failed on one item:
+
+::
+
+    fail rules/Metal_Spacing/M5: 13 in .../routing/violations.txt: _11638_ and clk_trunk at 191.826 111.420 um,
+      clk_trunk and clknet_0_g_lane[1].u_alert_buffer.row_clk[1]_copy1 at 191.718 80.929 um,
+      clk_trunk and g_lane[0].u_cmd_queue.push_command[39] at 191.718 112.092 um and 10 more
+    note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The clock trunk runs on M5 at x = 191.772 um with the non-default rule ``clock_trunk`` (double width, 48 nm, and double spacing), and every marker lies between it and a signal wire whose edge is 60 nm from the trunk's.
+The technology LEF's M5 spacing table asks 24 nm next to a wire 24 nm wide and 72 nm next to one of 25 nm or more (the same wide-metal rule that keeps the two touch SRAMs apart), so the 48 nm trunk needs 72 nm, and the router kept only the non-default rule's spacing.
+Of the neighbours, ``_11638_`` had no M5 wire there after the detailed route (its M5 segment stood at x = 191.532 um); the first ECO's incremental route put one at x = 191.868 um, and the router's own count was clean after each route.
+The build of commit 5250955 had the same rule and passed this item, so the neighbours' places decide it.
+The item is on the pending list with this cause. The next build should give the trunk's rule at least the wide-metal spacing, so that the router keeps it for every route; an ECO that routes only the trunk's neighbours again was not run, since an incremental route of this top takes over an hour.
+
+Project checks on the sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``checks/flat_timing.py`` (extracted, both levels flat): setup +38.7 ps at SS (inside ``u_shard0``), hold +14.7 ps at FF, shift setup +658.5 ps; every mode met (+19.9 ps and +9.4 ps in the build of commit 5250955).
+- ``checks/clock_tree.py``: skew through the hierarchy 137.8 ps against 100 ps (188.7 ps before), insertion 409.9 ps against 595 ps (454.2 ps). Registers at SS, earliest to latest: top 306.7 to 409.9 ps, ``u_shard0`` 309.6 to 405.7 ps, ``u_shard1`` 309.0 to 405.0 ps, ``u_shard2`` 312.6 to 409.3 ps, ``u_shard3`` 312.5 to 409.1 ps, SRAMs 309.2 to 396.8 ps; the spread of all registers without pessimism removal is 103.1 ps (163.0 ps before). The skew pair is ``u_shard2/u_score.alert_valid_q`` (source latency 404.9 ps) to the clock pin of the top's gate copy ``g_lane[0].u_alert_buffer.g_row[5].u_row_gate.cell_copy2`` (target latency 252.6 ps), with 14.5 ps of pessimism removal: the levels are balanced now, and what is left is the gate's clock pin standing the tree builder's levels above its registers.
+- ``checks/scan_shift.py orchid_top``: all 20 chains shift, 17,082 scan flops, 82 lock-up latches, longest chain 1,458 flops.
+- ``checks/targets.py``: SLVT 26.3% in the shard, 7.0% at the top, 23.0% over the chip; shard utilization 53.6%; channels 7.97 um.
+- ``checks/ir_levels.py``: at 1.25 times virus power, 14.83 mV on VDD (``u_shard0``) and 15.17 mV on VSS (``u_shard3``), within 18.9 mV.
+
+Earlier estimate of this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 - ``checks/flat_timing.py --stage 6_2_grt`` and ``checks/clock_tree.py`` (both levels' global-route databases, parasitics estimated from placement with the platform's clock wire setting, so only differences against runs on the same basis count): skew through the hierarchy 191.5 ps, insertion 561.8 ps, flat setup +17.2 ps at SS. The routed top of commit 5250955 read 236.8 ps and 607.0 ps on the same basis. Hold at FF read -27.6 ps inside the shard there, since the shard's global-route database lacks the hold buffers of its ECO; it is not a result.
 
 Trials: the top's clock gates driving their registers
 -----------------------------------------------------
 
-The skew pair of the estimate above is a shard's ``u_score.alert_valid_q`` launching into the gating check of the top's ``g_lane[2].u_alert_buffer.g_row[2].u_row_gate.cell`` (source latency 551.9 ps, target latency 336.1 ps, 24.3 ps of pessimism removal). Two trials on copies of the top's placement, each with ``runs/trials/top_gate_flatten.patch`` (or its first version) applied in a work tree of its own, ran the tree and global-route stages at four threads and then the two checks as above:
+The skew pair of the estimate above is a shard's ``u_score.alert_valid_q`` launching into the gating check of the top's ``g_lane[2].u_alert_buffer.g_row[2].u_row_gate.cell`` (source latency 551.9 ps, target latency 336.1 ps, 24.3 ps of pessimism removal). Two trials on copies of the top's placement, in a work tree of their own, applied ``runs/trials/top_gate_flatten.patch`` (the first with a pattern that flattens only the gates whose names match ``*u_alert_buffer*``, in place of keeping the ingress rows), ran the tree and global-route stages at four threads and then the two checks as above:
 
 .. list-table::
    :header-rows: 1

@@ -81,13 +81,15 @@ orchid_top   grt   +19.8  0      15.0  --     0        --     58           Own c
 orchid_top   route +4.5   0      -0.1  0      0        --     --           Own clock leaves, build f194b60
 orchid_top   eco   +14.5  0      14.7  0      --       --     76           Own clock leaves, build f194b60
 orchid_top   eco   +17.1  0      13.3  --     --       --     --           Own clock leaves, build f194b60
+orchid_top   eco   +13.3  0      14.7  0      --       --     --           Own clock leaves, build f194b60
+orchid_top   final +39.3  0      14.7  0      --       75,993 --           Own clock leaves, build f194b60
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
 
 From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 
 The rows of build 5250955 come from ``make final`` at each level from an empty build folder at commit 5250955, eight threads (run record 'Clock gate copies, the shards' register latency and the top's channel stage'); the shard's final row is its sign-off run, and its area its cells (3,422.7 um2) and macros. The top's first ECO of that build stopped with DRT-1231 and routed its database again from scratch; its three ``eco`` rows are that first ECO after the new route, the flavour round (one cell) and the slew round (28 cells, 1,061 nets routed again, no DRT-1231), and its ``final`` row is the flow's own report of the final database.
 
-The rows of build f194b60 come from ``make final LEVEL=orchid_top`` at commit f194b60, eight threads, on the shard and the top's placement of build 5250955, whose inputs did not change (run record 'Own clock leaves and the block-pin delay rule'). Its first ECO's incremental route ended clean, without DRT-1231; its two ``eco`` rows are that ECO and the flavour round, which changed no cell.
+The rows of build f194b60 come from ``make final LEVEL=orchid_top`` at commit f194b60, eight threads, on the shard and the top's placement of build 5250955, whose inputs did not change (run record 'Own clock leaves and the block-pin delay rule'). Its first ECO's incremental route ended clean, without DRT-1231; its three ``eco`` rows are that ECO, the flavour round, which changed no cell, and the slew round (32 cells, 1,285 nets routed again, no DRT-1231). Its ``final`` row is its sign-off run, which ended SIGNOFF FAIL on one routing item (13 M5 spacing markers beside the clock trunk); its DRC figure is the deck's, and its area the top's cells (4,256 um2), SRAM macros (1,404 um2) and the four shards' outlines (70,333 um2).
 
 The shard's final area of the earlier build is its cells (3,462 um2) and macros (5,618 um2) as sign-off counts them. The top's clock tree stage ordered the scan chains with 67 lock-up latches before its hold repair.
 
