@@ -74,7 +74,7 @@ The clock trunk runs on M5 at x = 191.772 um with the non-default rule ``clock_t
 The technology LEF's M5 spacing table asks 24 nm next to a wire 24 nm wide and 72 nm next to one of 25 nm or more (the same wide-metal rule that keeps the two touch SRAMs apart), so the 48 nm trunk needs 72 nm, and the router kept only the non-default rule's spacing.
 Of the neighbours, ``_11638_`` had no M5 wire there after the detailed route (its M5 segment stood at x = 191.532 um); the first ECO's incremental route put one at x = 191.868 um, and the router's own count was clean after each route.
 The build of commit 5250955 had the same rule and passed this item, so the neighbours' places decide it.
-The item is on the pending list with this cause. The next build should give the trunk's rule at least the wide-metal spacing, so that the router keeps it for every route; an ECO that routes only the trunk's neighbours again was not run, since an incremental route of this top takes over an hour.
+The item is on the pending list with this cause; ``signoff run signoff/orchid_top.toml --only routing`` with that row read the item as open (``SIGNOFF PARTIAL orchid_top (not signed off): 0 passed; open: routing``), so a whole run of this database would end SIGNOFF OPEN, not PASS. The next build should give the trunk's rule at least the wide-metal spacing, so that the router keeps it for every route; an ECO that routes only the trunk's neighbours again was not run, since an incremental route of this top takes over an hour.
 
 Project checks on the sign-off runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
