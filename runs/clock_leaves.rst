@@ -9,7 +9,7 @@ Causes
 ------
 
 - Clock slew: the tree builder hung two registers, ``u_alert_merge.alert_credit_q[2]`` and ``u_ingress.ready_q``, straight on third-level nets that also drive leaf buffers (``clknet_3_7_0_clk_regs`` and ``clknet_3_2_0_clk_regs``), and the scan order clocked a lock-up latch beside each from the same net. Sign-off's four slew misses were exactly these four pins (its ``sta.tsv`` of func at TT lists 6,655 register clock pins, and only these four are above 60 ps: 110.5, 110.5, 68.2 and 68.2 ps). A walk over the tree stage's databases found no other register on such a net at the top, and none in the shard, whose upper nets carry only the tree builder's dummy loads.
-- Skew: the balance step had put one ``BUFx2`` at each of the clock pins of ``u_shard0`` and ``u_shard1``, for 10 to 13 ps of lateness, and it took 36.7 ps, which left those shards about 25 ps past the target and cost about 45 ps of skew in a trial on estimated parasitics.
+- Skew: the balance step had put one ``BUFx2`` at each of the clock pins of ``u_shard0`` and ``u_shard1``, to make up the 10 to 15 ps that those shards came early, and it took 36.7 ps, which left those shards about 25 ps past the target and cost about 45 ps of skew in a trial on estimated parasitics.
 
 Flow changes (commit f194b60)
 -----------------------------
@@ -76,6 +76,8 @@ Of the neighbours, ``_11638_`` had no M5 wire there after the detailed route (it
 The build of commit 5250955 had the same rule and passed this item, so the neighbours' places decide it.
 The item is on the pending list with this cause; ``signoff run signoff/orchid_top.toml --only routing`` with that row read the item as open (``SIGNOFF PARTIAL orchid_top (not signed off): 0 passed; open: routing``), so a whole run of this database would end SIGNOFF OPEN, not PASS. The next build should give the trunk's rule at least the wide-metal spacing, so that the router keeps it for every route; an ECO that routes only the trunk's neighbours again was not run, since an incremental route of this top takes over an hour.
 
+A trial (``runs/trials/trunk_spacing.tcl``, on a copy of the slew round's database, eight threads) raised each layer rule of ``clock_trunk`` to the spacing that the layer's table asks next to the rule's width (M5 48 to 72 nm, M6 and M7 64 to 72 nm; on the layers where the rule keeps the default width it also wrote the default spacing, and 2,000 nm on the Pad layer, which carries no signal), took the trunk's wire off and routed it again. The router's first pass took 20 minutes and left 971 markers, its second 930. The run was stopped there as not converging; the router writes its marker report only at its end, so where those markers lay was not read, and the trial gives no result on the trunk's spacing.
+
 Project checks on the sign-off runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -123,4 +125,4 @@ The skew pair of the estimate above is a shard's ``u_score.alert_valid_q`` launc
      - 1,108
      - setup +20.2 ps, hold +15.0 ps
 
-Flattening moved the gates' clock pins only about 14 ps later (336.1 to 349.6 ps). In the same estimate the shards' registers come later than the top's: mean early arrival 462.0 ps in the shards against 414.1 ps at the top, and late arrivals up to 561.8 ps against 537.2 ps. In the shard's own extraction the view's mean latency is 217.6 ps, and the estimate's platform wire setting lengthens the shard's deeper tree more than the top's, so the estimate overstates that gap; the extracted sign-off runs below give the figure that counts. The trials did not change the build: they gain 3 and 13.5 ps on this basis, and a change of the top's tree now would have meant routing the top again.
+Flattening moved the gates' clock pins only about 14 ps later (336.1 to 349.6 ps). In the same estimate the shards' registers come later than the top's: mean early arrival 462.0 ps in the shards against 414.1 ps at the top, and late arrivals up to 561.8 ps against 537.2 ps. In the shard's own extraction the view's mean latency is 217.6 ps, and the estimate's platform wire setting lengthens the shard's deeper tree more than the top's, so the estimate overstates that gap: in the extracted flat session of the sign-off runs above, the registers of the top and of every shard lie within 306.7 to 409.9 ps. The trials did not change the build: they gain 3 and 13.5 ps on this basis, and a change of the top's tree now would have meant routing the top again.

@@ -3,7 +3,8 @@
 # each layer of the clock trunk's non-default rule at least the spacing that
 # the technology's spacing table asks next to a wire of the rule's width, takes
 # the trunk's wire off and routes it again. Run with BUILD_DIR naming a folder
-# that holds a copy of 6_6_eco.odb; it writes 6_7_trunk.odb there.
+# that holds a copy of 6_6_eco.odb; it writes 6_7_trunk.odb there. Its one run
+# was stopped after two passes of the detailed route (971 and 930 markers).
 source flow/corners.tcl
 source flow/eco_route.tcl
 open_built_stage 6_6_eco

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of commit f194b60: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_leaves.png)
 
-**Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes, and on commit f06bfb6 (15 steps).
+**Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes, and on commit 7e7c50a (15 steps, 0 failed, 9.3 minutes at four threads).
 
 **Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst). The shard, built at commit 5250955 and unchanged since, ends SIGNOFF PASS with setup +38.7 ps and hold +14.7 ps (`signoff run signoff/orchid_shard.toml --record`). The top was built again from its clock tree stage at commit f194b60 on the placement of that build: its ECO routes ran clean without DRT-1231, and its sign-off passed clocks (clock slew 24.3 ps, 110.47 ps before), setup +39.3 ps at SS and hold +14.7 ps at FF, but ended SIGNOFF FAIL on one routing item: 13 M5 spacing markers between the clock trunk, whose non-default rule makes it 48 nm wide, and signal wires 60 nm from it, where the technology's spacing table asks 72 nm (listed in `signoff/pending` with the cause). Clock skew through the hierarchy fell to 137.8 ps (188.7 ps before) with insertion 409.9 ps, and flat timing is met in every mode. So release 1.0 stays the signed-off state, and the table below gives the latest figure of each target with the build that made it.
 
