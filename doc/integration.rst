@@ -157,7 +157,7 @@ Each clock domain has its own reset, and neither resets the other.
 ``clk`` must run while ``rst_n`` is low, because the registers behind the synchronizer have synchronous reset.
 The reset path takes two rising edges (the block's reset register, then the logic behind it), and the shortest reset that the bench runs holds ``rst_n`` low for seven.
 The block therefore needs at least seven rising edges of ``clk`` with ``rst_n`` low.
-After release every SRAM is cleared in 256 cycles, and ``evt_ready`` rises about 260 cycles after release, once every shard has returned its credits.
+After release every SRAM is cleared in 256 cycles, and ``evt_ready`` rises within 270 cycles of the release (269 cycles in simulation), once every shard has returned its credits.
 Events in flight and alerts not yet taken are lost.
 
 At power-up the block expects this order:
@@ -290,7 +290,7 @@ Sign-off adds the difference (0.6 and 2.6 mW) to each macro, so the 26 SRAMs dra
 Event stream
 ------------
 
-Timestamps must not decrease, and two timestamped events in a row must be less than 2^32 us (71.6 minutes) apart.
+Timestamps count modulo 2^32. The gap from one timestamped event (types 0 to 3) to the next is the difference of their timestamps modulo 2^32, and the true gap must be less than 2^32 us (71.6 minutes).
 A feed that can go quiet for longer must send a book-top update as a heartbeat, or reset the block before trading resumes.
 
 What rests on an estimate

@@ -37,6 +37,7 @@ scan_out    20    out scan chain outputs
 =========== ===== === =====================================================
 
 A transfer happens on a rising edge of ``clk`` where valid and ready are both 1.
+The source may change ``evt_valid`` and ``evt_data`` in any cycle. Only their values at a transfer count.
 ``evt_ready`` does not depend on ``evt_valid`` in the same cycle.
 ``alert_valid`` and ``alert_data`` hold until the alert is taken.
 The alert output pops on ``alert_ready`` directly, so the sink can stall and release it in any cycle without loss or repetition.
@@ -84,7 +85,7 @@ Bits    Field
 
 Bits not listed for a type are ignored.
 A reserved type (5 to 7) is accepted and discarded, and changes no state.
-Timestamps must not decrease in stream order, and two timestamped events (types 0 to 3) in a row must be less than 2^32 us apart.
+Timestamps count modulo 2^32. The gap from one timestamped event (types 0 to 3) to the next is the difference of their timestamps modulo 2^32, and the true gap must be less than 2^32 us.
 
 Alert layout
 ------------
@@ -123,6 +124,7 @@ one key                                                     ``hotkey_kevent_cycl
 =========================================================== ======================== =======================
 
 Without contention, an alert is first sampled on ``alert_valid`` at most 18 rising edges of ``clk`` after the edge that accepted its event.
+A time tick and the sweeps that it owes are contention. Each owed sweep delays the events behind it by two cycles, so the first event of a new time step on an idle block is first sampled at edge 20. The first event after a gap of 512 steps or more waits behind 512 sweeps.
 The built shard takes all 18 (17 with ``DECAY_MULS = 4``).
 
 Configuration registers
@@ -172,8 +174,8 @@ Events in flight and alerts not yet taken are lost.
 
 - ``evt_ready`` and ``alert_valid`` fall as soon as ``rst_n`` falls, before any clock edge. No handshake completes at or after the first rising edge with ``rst_n`` low.
 - After ``rst_n`` rises, it is synchronized in two ``clk`` stages. The top and every shard then write zero to every word of every SRAM, in parallel, in 256 cycles.
-- ``evt_ready`` rises once the clear is done and every shard has returned its command credits, about 260 cycles after release. The first event accepted then is processed normally.
-- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again.
+- ``evt_ready`` rises once the clear is done and every shard has returned its command credits, within 270 cycles of the release (269 cycles in simulation). The first event accepted then is processed normally.
+- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again. A run bit that rises while ``rst_n`` is low starts nothing, and one that rises after the release starts the engines. Within two cycles of the release either can happen.
 
 Test reset
 ----------
@@ -205,7 +207,7 @@ MBIST_STATUS layout:
 ===== =======================================================================
 Bits  Field
 ===== =======================================================================
-0     done: every engine has finished since it was started
+0     done: every engine has finished since the last start; 0 before the first start and after a core reset
 1     busy: some engine is running
 3:2   fail of the top's touch-table macros 0 and 1
 9:4   fail of ``u_shard0`` macros, bits 9:4 as the shard's ``bist_fail[5:0]``
@@ -219,6 +221,7 @@ A rising edge of the run bit, seen in the ``clk`` domain, starts every engine at
 Fail bits are set before done rises and hold until the next start or core reset.
 While an engine runs, ``evt_ready`` is low and no shard issues.
 After an engine has started, ``evt_ready`` stays low until the next core reset, because the test leaves the memories holding its patterns.
+Events taken and alerts not yet taken when an engine starts are lost or wrong. The core reset that must follow discards them.
 
 Shard ports
 -----------
@@ -261,6 +264,9 @@ Bits    Field
 8:0     instrument
 ======= =======================================================================
 
+Fields that a command does not use are ignored.
+The shard holds HALF_LIFE_SHIFT, FILL_MIN and CANCEL_RATIO at the top's addresses 0x02 to 0x04, and a write to any other address is discarded.
+
 Credits
 -------
 
@@ -268,4 +274,5 @@ The top keeps one command credit counter for each shard, reset to 0.
 After its clear, a shard returns four command credits, one for each entry of its input FIFO, and then one for each command that leaves the FIFO.
 The shard keeps one alert credit counter, reset to 0.
 After its clear, the top returns eight alert credits, one for each entry of that shard's alert buffer, and then one for each alert that leaves the buffer.
+The shard counts alert credits from the first cycle after its reset, during its clear as well.
 A shard issues a command to its pipeline only while its alert credits exceed the number of commands in its pipeline that may still raise an alert.
