@@ -36,6 +36,7 @@ module orchid_shard #(
   logic         tick;
   logic         config_write;
   logic         sweep_pending;
+  logic         sweep_clear_pass;
   logic [8:0]   sweep_index;
   logic [31:0]  sweep_time;
   logic         sweep_issue;
@@ -128,14 +129,16 @@ module orchid_shard #(
   );
 
   shard_sweep u_sweep (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .tick        (tick),
-    .tick_time   (head_data[56:25]),
-    .sweep_issue (sweep_issue),
-    .pending     (sweep_pending),
-    .index       (sweep_index),
-    .time_stamp  (sweep_time)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tick         (tick),
+    .tick_time    (head_data[56:25]),
+    .tick_wrapped (head_data[114]),
+    .sweep_issue  (sweep_issue),
+    .pending      (sweep_pending),
+    .clear_pass   (sweep_clear_pass),
+    .index        (sweep_index),
+    .time_stamp   (sweep_time)
   );
 
   // ISSUE
@@ -205,6 +208,7 @@ module orchid_shard #(
     .scan_en             (scan_en),
     .step_shift          (step_shift),
     .candidate_index     (candidate_index),
+    .clear_pass          (sweep_clear_pass),
     .index_held          (index_held),
     .pipeline_busy       (pipeline_busy),
     .issue_valid         (issue_valid),

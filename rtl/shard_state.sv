@@ -7,6 +7,7 @@ module shard_state #(
   input  logic         scan_en,
   input  logic [4:0]   step_shift,
   input  logic [8:0]   candidate_index,
+  input  logic         clear_pass,
   output logic         index_held,
   output logic         pipeline_busy,
   input  logic         issue_valid,
@@ -35,6 +36,7 @@ module shard_state #(
   localparam int PASSES = 4 / DECAY_MULS;
   localparam logic LAST_PASS = (PASSES == 2);
   localparam logic [1:0] FILL = 2'd2;
+  localparam logic [1:0] SWEEP = 2'd3;
 
   logic         fetch_clock;
   logic         factor_clock;
@@ -52,6 +54,7 @@ module shard_state #(
   logic [95:0]  fetch_volumes_q;
   logic [31:0]  fetch_time_steps_q;
   logic [31:0]  fetch_stored_steps_q;
+  logic         fetch_cleared_q;      // sweep of a clearing pass
   logic         fetch_forward_three_q;
   logic         fetch_forward_four_q;
 
@@ -147,6 +150,8 @@ module shard_state #(
     .gated_clk   (fetch_clock)
   );
 
+  // The clearing flag changes only at a tick, which comes at the earliest on
+  // the edge that loads the pass's last sweep here, so that sweep still sees it.
   always_ff @(posedge fetch_clock) begin
     fetch_kind_q <= issue_kind;
     fetch_side_q <= issue_side;
@@ -157,6 +162,7 @@ module shard_state #(
     fetch_volumes_q <= entry[95:0];
     fetch_time_steps_q <= issue_time >> step_shift;
     fetch_stored_steps_q <= stored_time >> step_shift;
+    fetch_cleared_q <= (issue_kind == SWEEP) && clear_pass;
     fetch_forward_three_q <= forward_three;
     fetch_forward_four_q <= forward_four;
   end
@@ -182,7 +188,7 @@ module shard_state #(
   always_comb begin
     factor = table_factor;
     half_lives = step_difference[9:6];
-    if (beyond) begin
+    if (beyond || fetch_cleared_q) begin
       factor = 16'd0;
     end
   end

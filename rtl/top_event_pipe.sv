@@ -37,6 +37,7 @@ module top_event_pipe (
   logic [4:0]   weight_shift_q;
   logic         step_seen_q;
   logic [10:0]  last_step_q;
+  logic [20:0]  last_offset_q;
 
   // stage 3, touch-table address
   logic         stage3_valid_q;
@@ -47,7 +48,11 @@ module top_event_pipe (
   logic         stage3_timed;
   logic         stage3_side;
   logic [10:0]  stage3_step;
+  logic [20:0]  stage3_offset;
+  logic         stage3_new_step;
+  logic         stage3_earlier;
   logic         stage3_tick;
+  logic         stage3_wrapped;         // same step, lower offset
   logic [31:0]  stage3_time;            // timestamp, or register data
   logic [49:0]  touch_entry;
   logic [23:0]  price;
@@ -59,6 +64,7 @@ module top_event_pipe (
   // stage 4, touch data and distance
   logic         stage4_valid_q;
   logic         stage4_tick_q;
+  logic         stage4_wrapped_q;
   logic [2:0]   stage4_type_q;
   logic         stage4_side_q;
   logic [8:0]   stage4_instrument_q;
@@ -79,6 +85,7 @@ module top_event_pipe (
   // stage 5, weight and key hash
   logic         stage5_valid_q;
   logic         stage5_tick_q;
+  logic         stage5_wrapped_q;
   logic [2:0]   stage5_type_q;
   logic         stage5_side_q;
   logic [8:0]   stage5_instrument_q;
@@ -99,6 +106,7 @@ module top_event_pipe (
   logic         tick;
   logic         send;
   logic [31:0]  tick_time;
+  logic         tick_wrapped;
 
   // touch-table access
   logic [2:0]   head_type;
@@ -135,6 +143,7 @@ module top_event_pipe (
   assign stage3_timed = !stage3_type[2];
   assign stage3_side = stage3_event_q[124];
   assign stage3_step = stage3_event_q[34:24];
+  assign stage3_offset = stage3_event_q[23:3];
   assign stage3_time = stage3_config ? stage3_event_q[106:75] : stage3_event_q[34:3];
 
   // distance from the touch
@@ -148,7 +157,12 @@ module top_event_pipe (
   // time step of the last timestamped event
   // The step is tracked where events enter stage 4, which sees them in
   // stream order, so a tick can leave ahead of its event from stage 4.
-  assign stage3_tick = stage3_timed && (!step_seen_q || (stage3_step != last_step_q));
+  // Timestamps never decrease, so a lower offset in the same step means a
+  // gap of nearly 2^32 us, and its tick is flagged for the shards to clear.
+  assign stage3_new_step = stage3_step != last_step_q;
+  assign stage3_earlier = stage3_offset < last_offset_q;
+  assign stage3_tick = stage3_timed && (!step_seen_q || stage3_new_step || stage3_earlier);
+  assign stage3_wrapped = step_seen_q && !stage3_new_step && stage3_earlier;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -158,8 +172,10 @@ module top_event_pipe (
   end
 
   always_ff @(posedge clk) begin
-    if (advance && stage3_valid_q && stage3_timed)
+    if (advance && stage3_valid_q && stage3_timed) begin
       last_step_q <= stage3_step;
+      last_offset_q <= stage3_offset;
+    end
   end
 
   // hash seed
@@ -200,6 +216,7 @@ module top_event_pipe (
     stage4_reference_q <= stage3_event_q[98:79];
     stage4_quantity_q <= stage3_event_q[54:35];
     stage4_time_q <= stage3_time;
+    stage4_wrapped_q <= stage3_wrapped;
     stage4_distance_q <= difference[23:0];
     stage4_negative_q <= difference[24];
     stage4_weighted_q <= stage3_add && touch_valid;
@@ -254,6 +271,7 @@ module top_event_pipe (
     stage5_reference_q <= stage4_reference_q;
     stage5_quantity_q <= stage4_quantity_q;
     stage5_time_q <= stage4_time_q;
+    stage5_wrapped_q <= stage4_wrapped_q;
     stage5_slot_q <= stage4_slot;
   end
 
@@ -290,10 +308,11 @@ module top_event_pipe (
   end
 
   assign tick_time = stage5_valid_q ? stage5_time_q : stage4_time_q;
+  assign tick_wrapped = stage5_valid_q ? stage5_wrapped_q : stage4_wrapped_q;
 
   always_comb begin
     if (tick)
-      push_command = {TICK, 58'b0, tick_time, 25'b0};
+      push_command = {TICK, tick_wrapped, 57'b0, tick_time, 25'b0};
     else
       push_command = {stage5_type_q, stage5_side_q, key_index, stage5_reference_q, stage5_slot_q,
                       stage5_quantity_q, stage5_time_q, stage5_participant_q, stage5_instrument_q};
