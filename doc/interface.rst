@@ -251,7 +251,7 @@ Command layout:
 Bits    Field
 ======= =======================================================================
 117:115 command: 0 add, 1 cancel, 2 fill, 4 configuration, 5 time tick
-114     side
+114     side (add, cancel, fill); clearing flag (time tick)
 113:105 key index
 104:85  order reference
 84:77   weight (add); register address (configuration)
