@@ -187,18 +187,19 @@ Test access port
 
 The port follows the IEEE 1149.1 state machine with a 4-bit instruction register.
 The instruction register captures 0b0101 in Capture-IR.
+Its output is loaded on the falling edge of ``tck`` in Update-IR, and set to IDCODE on the falling edge in Test-Logic-Reset.
 
 ============ ==== ====== ===============================================
 Instruction  Code Length Data register
 ============ ==== ====== ===============================================
 IDCODE       0x1  32     0x1D5C0001, captured in Capture-DR
-MBIST_CTRL   0x2  1      run bit. Update-DR sets it from the shifted bit
+MBIST_CTRL   0x2  1      run bit, loaded on the falling edge in Update-DR
 MBIST_STATUS 0x3  32     captured in Capture-DR, layout below
 BYPASS       0xF  1      captures 0
 ============ ==== ====== ===============================================
 
 Every other code selects BYPASS.
-MBIST_CTRL captures its own run bit in Capture-DR.
+MBIST_CTRL captures its own run bit in Capture-DR, and is cleared on the falling edge of ``tck`` in Test-Logic-Reset.
 
 MBIST_STATUS layout:
 
@@ -217,6 +218,8 @@ Bits  Field
 
 A rising edge of the run bit, seen in the ``clk`` domain, starts every engine at once.
 Fail bits are set before done rises and hold until the next start or core reset.
+The run bit reaches the ``clk`` domain through a two-flop synchronizer.
+``evt_ready`` is low from the fifth rising edge of ``clk`` after the falling edge of ``tck`` in Update-DR at the latest, so no event is accepted on a later edge.
 While an engine runs, ``evt_ready`` is low and no shard issues.
 After an engine has started, ``evt_ready`` stays low until the next core reset, because the test leaves the memories holding its patterns.
 

@@ -77,20 +77,22 @@ module top_tap (
 
   // INSTRUCTION REGISTER
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       instruction_shift_q <= 4'b0101;
-      instruction_q <= IDCODE;
-    end else begin
-      if (state_q == CAPTURE_IR)
-        instruction_shift_q <= 4'b0101;
-      else if (state_q == SHIFT_IR)
-        instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
+    else if (state_q == CAPTURE_IR)
+      instruction_shift_q <= 4'b0101;
+    else if (state_q == SHIFT_IR)
+      instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
+  end
 
-      if (state_q == TEST_LOGIC_RESET)
-        instruction_q <= IDCODE;
-      else if (state_q == UPDATE_IR)
-        instruction_q <= instruction_shift_q;
-    end
+  // parallel output on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      instruction_q <= IDCODE;
+    else if (state_q == TEST_LOGIC_RESET)
+      instruction_q <= IDCODE;
+    else if (state_q == UPDATE_IR)
+      instruction_q <= instruction_shift_q;
   end
 
   // STATUS FROM THE CORE CLOCK
@@ -139,7 +141,8 @@ module top_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // MBIST_CTRL on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       run_q <= 1'b0;
     else if (state_q == TEST_LOGIC_RESET)

@@ -57,7 +57,7 @@ reason = "core reset in the test modes, where the synchronizer stays off the sca
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.run_q"]
-reason = "MBIST_CTRL run bit, a level that starts the engines on its rising edge"
+reason = "MBIST_CTRL run bit, a level loaded on the falling edge of tck, whose rising edge starts the engines"
 
 [[crossing]]
 scheme = "synchroniser"
