@@ -173,7 +173,7 @@ Events in flight and alerts not yet taken are lost.
 - ``evt_ready`` and ``alert_valid`` fall as soon as ``rst_n`` falls, before any clock edge. No handshake completes at or after the first rising edge with ``rst_n`` low.
 - After ``rst_n`` rises, it is synchronized in two ``clk`` stages. The top and every shard then write zero to every word of every SRAM, in parallel, in 256 cycles.
 - ``evt_ready`` rises once the clear is done and every shard has returned its command credits, about 260 cycles after release. The first event accepted then is processed normally.
-- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again.
+- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again. The fail bits keep their values.
 
 Test reset
 ----------
@@ -206,7 +206,7 @@ MBIST_STATUS layout:
 ===== =======================================================================
 Bits  Field
 ===== =======================================================================
-0     done: every engine has finished since it was started
+0     done: every engine has finished, with no start or core reset since
 1     busy: some engine is running
 3:2   fail of the top's touch-table macros 0 and 1
 9:4   fail of ``u_shard0`` macros, bits 9:4 as the shard's ``bist_fail[5:0]``
@@ -217,11 +217,15 @@ Bits  Field
 ===== =======================================================================
 
 A rising edge of the run bit, seen in the ``clk`` domain, starts every engine at once.
-Fail bits are set before done rises and hold until the next start or core reset.
 The run bit reaches the ``clk`` domain through a two-flop synchronizer.
 ``evt_ready`` is low from the fifth rising edge of ``clk`` after the falling edge of ``tck`` in Update-DR at the latest, so no event is accepted on a later edge.
 While an engine runs, ``evt_ready`` is low and no shard issues.
 After an engine has started, ``evt_ready`` stays low until the next core reset, because the test leaves the memories holding its patterns.
+
+The fail bits read 0 while done reads 0.
+Each engine sets its fail bits before its done rises, and they hold until the next start.
+A core reset clears done but keeps the fail bits.
+The port sees done fall up to three rising edges of ``tck`` later, and a read of done 1 in that time returns the fail bits of the finished test.
 
 Shard ports
 -----------

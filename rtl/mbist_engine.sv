@@ -129,10 +129,11 @@ module mbist_engine #(
     assign mismatch[N64+m] = check_q && (rdata128[m*128 +: 128] != {128{expect_q}});
   end
 
+  // The fail bits have no reset and are cleared only by a start. The test
+  // access port keeps its synchronized done for up to three tck edges after a
+  // core reset, and must read the finished test's fail bits under it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      fail_q <= '0;
-    else if (start)
+    if (start)
       fail_q <= '0;
     else
       fail_q <= fail_q | mismatch;

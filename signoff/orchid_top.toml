@@ -67,7 +67,7 @@ reason = "MBIST done and busy levels read back in the tck domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_q", "u_shard*.bist_fail"]
-reason = "fail bits are stable a cycle before done rises, and the TAP captures them only under its synchronized done"
+reason = "fail bits are stable a cycle before done rises and hold through a core reset until the next start, and the TAP captures them only under its synchronized done"
 
 [[crossing]]
 scheme = "other"
