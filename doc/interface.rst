@@ -169,13 +169,13 @@ A sweep and an event on one entry               the sweep takes its place in str
 Core reset
 ----------
 
-``rst_n`` resets every ``clk`` register of the top and of each shard, the configuration registers and the MBIST engines.
+``rst_n`` resets every ``clk`` register of the top and of each shard, the configuration registers and the MBIST engines, except the engines' fail bits.
 Events in flight and alerts not yet taken are lost.
 
 - ``evt_ready`` and ``alert_valid`` fall as soon as ``rst_n`` falls, before any clock edge. No handshake completes at or after the first rising edge with ``rst_n`` low.
 - After ``rst_n`` rises, it is synchronized in two ``clk`` stages. The top and every shard then write zero to every word of every SRAM, in parallel, in 256 cycles.
 - ``evt_ready`` rises once the clear is done and every shard has returned its command credits, within 270 cycles of the release (269 cycles in simulation). The first event accepted then is processed normally.
-- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again. A run bit that rises while ``rst_n`` is low starts nothing, and one that rises after the release starts the engines. Within two cycles of the release either can happen.
+- The test access port is not reset by ``rst_n``. An engine that was running stops. The run bit of MBIST_CTRL is left as it was, and does not start the engines again. A run bit that rises while ``rst_n`` is low starts nothing, and one that rises after the release starts the engines. Within two cycles of the release either can happen. The fail bits keep their values.
 
 Test reset
 ----------
@@ -189,18 +189,19 @@ Test access port
 
 The port follows the IEEE 1149.1 state machine with a 4-bit instruction register.
 The instruction register captures 0b0101 in Capture-IR.
+Its output is loaded on the falling edge of ``tck`` in Update-IR, and set to IDCODE on the falling edge in Test-Logic-Reset.
 
 ============ ==== ====== ===============================================
 Instruction  Code Length Data register
 ============ ==== ====== ===============================================
 IDCODE       0x1  32     0x1D5C0001, captured in Capture-DR
-MBIST_CTRL   0x2  1      run bit. Update-DR sets it from the shifted bit
+MBIST_CTRL   0x2  1      run bit, loaded on the falling edge in Update-DR
 MBIST_STATUS 0x3  32     captured in Capture-DR, layout below
 BYPASS       0xF  1      captures 0
 ============ ==== ====== ===============================================
 
 Every other code selects BYPASS.
-MBIST_CTRL captures its own run bit in Capture-DR.
+MBIST_CTRL captures its own run bit in Capture-DR, and is cleared on the falling edge of ``tck`` in Test-Logic-Reset.
 
 MBIST_STATUS layout:
 
@@ -218,10 +219,16 @@ Bits  Field
 ===== =======================================================================
 
 A rising edge of the run bit, seen in the ``clk`` domain, starts every engine at once.
-Fail bits are set before done rises and hold until the next start or core reset.
+The run bit reaches the ``clk`` domain through a two-flop synchronizer.
+``evt_ready`` is low from the fifth rising edge of ``clk`` after the falling edge of ``tck`` in Update-DR at the latest, so no event is accepted on a later edge.
 While an engine runs, ``evt_ready`` is low and no shard issues.
 After an engine has started, ``evt_ready`` stays low until the next core reset, because the test leaves the memories holding its patterns.
 Events taken and alerts not yet taken when an engine starts are lost or wrong. The core reset that must follow discards them.
+
+The fail bits read 0 while done reads 0.
+Each engine sets its fail bits before its done rises, and they hold until the next start.
+A core reset clears done but keeps the fail bits.
+The port sees done fall up to three rising edges of ``tck`` later, and a read of done 1 in that time returns the fail bits of the finished test.
 
 Shard ports
 -----------
@@ -241,7 +248,7 @@ alert_data   64    out alert, layout as at the top
 alert_credit 1     in  one pulse for each alert buffer entry freed in the top
 bist_run     1     in  level, a rising edge starts the shard's engine
 bist_done    1     out the engine has finished
-bist_fail    6     out fail of macros 0 to 5 (order records 0 to 3, keyed state 0 and 1)
+bist_fail    6     out fail of macros 0 to 5 (order records 0 to 3, keyed state 0 and 1), unknown until the first start, kept through rst_n
 scan_en      1     in  scan shift enable
 test_mode    1     in  scan test mode
 scan_in      4     in  scan chain inputs

@@ -289,8 +289,8 @@ Every engine runs March C- on all its memories at once, at the core clock, throu
 where 0 and 1 are the all-zero and all-one words.
 A read that differs from the expected word sets the fail bit of its macro.
 An engine starts only on a rising edge of its ``bist_run`` as seen in the ``clk`` domain, and the edge register resets to 1, so a run bit left high across a core reset starts nothing.
-The top's run bit comes from MBIST_CTRL through a two-flop synchronizer, and done, busy and fail go back to the ``tck`` domain through two-flop synchronizers.
-The fail bits are stable before done is seen, so they are read under done.
+The top's run bit comes from MBIST_CTRL through a two-flop synchronizer, and done and busy go back to the ``tck`` domain through two-flop synchronizers.
+The fail bits cross without a synchronizer. They are stable before done is seen, so they are read under done, and a core reset keeps them, so that they stay stable while the port still sees done.
 
 Scan
 ----
