@@ -122,18 +122,24 @@ Time ticks and sweeps
 ~~~~~~~~~~~~~~~~~~~~~
 
 A stored time is only meaningful while the entry is less than ``2^32`` us old, and the 32-bit timestamp wraps every 71.6 minutes.
-Each shard therefore sweeps its entries in the background, so that none is left unvisited for ``2^30`` us.
+Each shard therefore sweeps its entries in the background, so that none is left unvisited for ``2^30`` us, and clears every entry after a gap of more than ``2^31`` us.
 
-- The top keeps the step ``ts[31:21]`` of the last timestamped event (types 0 to 3) and a flag that one was seen, both cleared by reset.
-- Before dispatching a timestamped event whose step differs from that one, or the first after reset, the top sends a time tick with the event's timestamp to all four shards, in stream order ahead of the event.
+- The top keeps the step ``ts[31:21]`` and the offset ``ts[20:0]`` of the last timestamped event (types 0 to 3), and a flag that one was seen, all cleared by reset.
+- Before dispatching a timestamped event, the top sends a time tick with the event's timestamp to all four shards, in stream order ahead of the event, when the event is the first after reset, when its step differs from the last one, or when its step equals the last one and its offset is below the last one. Timestamps never decrease, so a lower offset in the same step can only follow a gap of nearly ``2^32`` us, and its tick is marked as a wrap tick (Orchid-SLD interface, section Shard ports).
 - A shard that receives its first tick after reset records its step and sweeps nothing.
-- On every later tick with timestamp ``T``, the shard adds ``min((T[31:21] - last[31:21]) mod 2^11, 512)`` to its sweep count, saturating at 512, and records ``T[31:21]``.
-- While the sweep count is not zero, the shard's next operation is a sweep of entry ``sweep_index`` at time ``T``, ahead of any later command. ``sweep_index`` then increments modulo 512 and the count decrements.
+- On every later tick with timestamp ``T``, the shard takes the step difference ``D = (T[31:21] - last[31:21]) mod 2^11`` and records ``T[31:21]``.
+- A wrap tick, or a tick with ``D > 1024``, is a clearing tick. It sets the sweep count to 512, and each of these sweeps clears its entry.
+- Any other tick adds ``min(D, 512)`` to the sweep count, saturating at 512, and each of its sweeps decays its entry.
+- While the sweep count is not zero, the shard's next operation is a sweep of entry ``sweep_index`` at time ``T``, ahead of any later command. ``sweep_index`` then increments modulo 512 and the count decrements. It is 0 after reset, and a burst of 512 leaves it where it was.
 
-A sweep is a null update: decay to ``T`` with ``delta`` 0, and store ``T``.
-It changes no order record and raises no alert.
-One entry is swept every ``2^21`` us of event time, so every entry is visited once every ``2^30`` us, and a gap of up to ``2^32`` us between events is made up by a burst of sweeps.
-HALF_LIFE_SHIFT is limited to 27 so that 16 half-lives (``2^31`` us) fit in the 32-bit time difference, and an entry left through a long gap decays to zero.
+A decaying sweep is a null update: decay to ``T`` with ``delta`` 0, and store ``T``.
+A clearing sweep sets the four volumes to zero and stores ``T``.
+Neither changes an order record or raises an alert.
+
+One entry is swept every ``2^21`` us of event time, so every entry is visited at least once every ``2^30`` us plus one step.
+After a tick with ``D`` of 1024 or less, every entry is therefore less than ``2^32`` us old, and each sweep decays its entry by its true age.
+A clearing tick follows a gap of more than ``2^31`` us, which is 16 half-lives at the largest HALF_LIFE_SHIFT (27), so every entry would decay to zero by its true age and is cleared instead.
+These results hold for every gap that the interface allows between two timestamped events, which is anything below ``2^32`` us (Orchid-SLD interface, section Event layout).
 
 Pipeline
 --------

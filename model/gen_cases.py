@@ -93,13 +93,13 @@ class Keys:
 
 # MODEL VARIANTS
 class NoSweepShard(Shard):
-    def tick(self, time, registers):
+    def tick(self, time, registers, wrapped=False):
         self.ticked = True
         self.last_step = time >> om.STEP_SHIFT
 
 
 class StuckSweepShard(Shard):
-    def tick(self, time, registers):
+    def tick(self, time, registers, wrapped=False):
         step = time >> om.STEP_SHIFT
         if self.ticked:
             for _ in range(min((step - self.last_step) % (1 << 11), om.ENTRIES)):
@@ -109,9 +109,9 @@ class StuckSweepShard(Shard):
 
 
 class FirstTickSweepsShard(Shard):
-    def tick(self, time, registers):
+    def tick(self, time, registers, wrapped=False):
         self.ticked = True
-        super().tick(time, registers)
+        super().tick(time, registers, wrapped)
 
 
 class OlderIsKeptShard(Shard):
@@ -139,6 +139,52 @@ class UnwrappedStepShard(Shard):
             self.times[index] = time
         else:
             super().decay(index, time, registers)
+
+
+class NarrowDifferenceShard(Shard):
+    def tick(self, time, registers, wrapped=False):
+        step = time >> om.STEP_SHIFT
+        if self.ticked:
+            self.last_step = (step - (step - self.last_step) % 1024) % (1 << 11)
+        super().tick(time, registers, wrapped)
+
+
+class DecayingBurstShard(Shard):
+    def tick(self, time, registers, wrapped=False):
+        if self.ticked:
+            for _ in range(min(((time >> om.STEP_SHIFT) - self.last_step) % (1 << 11), om.ENTRIES)):
+                self.decay(self.sweep_index, time, registers)
+                self.sweep_index = (self.sweep_index + 1) % om.ENTRIES
+        self.ticked = True
+        self.last_step = time >> om.STEP_SHIFT
+
+
+class StepChangeTickModel(OrchidModel):
+    """A model whose top sends a tick only when the step changes."""
+
+    def process(self, event):
+        self.last_offset = 0
+        return super().process(event)
+
+
+class TickOffsetModel(OrchidModel):
+    """A model whose top compares an offset with that of the last tick, not the last event."""
+
+    def reset(self):
+        super().reset()
+        self.tick_offset = 0
+
+    def process(self, event):
+        if om.bits(event, 127, 125) > om.BOOK_TOP:
+            return super().process(event)
+        time = om.bits(event, 34, 3)
+        offset = time & om.STEP_MASK
+        ticked = not self.time_seen or time >> om.STEP_SHIFT != self.last_step or offset < self.tick_offset
+        self.last_offset = self.tick_offset
+        result = super().process(event)
+        if ticked:
+            self.tick_offset = offset
+        return result
 
 
 class WrappingShard(Shard):
@@ -907,16 +953,97 @@ def ticks():
         case.expect_difference("sweep index held at 0", probe, other_model=case.replay(variant(StuckSweepShard)))
         case.put_all(probe, 0, DRAIN)
 
-    # One gap of more than 2^31 us. The burst of sweeps decays every entry by the whole gap,
-    # so the old volumes are gone.
+    # A gap of exactly 1024 steps, the longest whose burst decays. The entry written before it
+    # is then 2^31 us old, so its 32-bit time difference has the top bit set.
     gapped = keys.take(1)
+    before = keys.take(2)
     time += 1000
-    case.put(fill(gapped, 1, 1000, time), 0)
-    time += (1 << 31) + (1 << 28) + 12345
+    case.put_all([fill(gapped, 1, 1000, time), fill(before, 1, 2000, time)], 0)
+    time += 1024 * STEP + 12345
     case.put(fill(other, 1, 1, time), 0, DRAIN, long_gap=True)
     probe = probe_fill_min(case, gapped, 1, time)
     case.expect_difference("older entries kept", probe, other_model=case.replay(variant(OlderIsKeptShard)))
     case.put_all(probe, 0, DRAIN)
+
+    # Then a gap of 1025 steps, the shortest whose burst clears. The entry written before both
+    # gaps is 2049 steps old, which reads as one step to a shard that swept nothing in them.
+    cleared = keys.take(3)
+    case.put(fill(cleared, 1, 3000, time), 0)
+    time += 1025 * STEP - 10
+    case.put(fill(other, 1, 1, time), 0, DRAIN, long_gap=True)
+    probe = probe_fill_min(case, before, 1, time)
+    case.expect_difference("step difference taken modulo 1024", probe,
+                           other_model=case.replay(variant(NarrowDifferenceShard)))
+    case.put_all(probe, 0, DRAIN)
+    case.put_all(probe_fill_min(case, cleared, 1, time), 0, DRAIN)
+
+    # A gap of 2^32 - 1 us, whose event falls in the step of the one before it at a lower
+    # offset. No step changes, so only a tick for the lower offset clears the cancels.
+    layered = keys.take(1, instrument=40)
+    time = (((time >> 21) + 1) << 21) + 12345
+    case.put_all([configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16),
+                  book_top(40, 1000, 1001, time), add(layered, 0, 0xA0001, 1000, 502000, time),
+                  cancel(layered, 0, 0xA0001, 502000, time)], 0)
+    time += (1 << 32) - 1
+    events = [fill(layered, 1, 1000, time)]
+    case.expect_difference("no tick for a lower offset", events,
+                           other_model=case.replay(variant(model_class=StepChangeTickModel)))
+    case.expect_difference("wrap tick decaying", events,
+                           other_model=case.replay(variant(DecayingBurstShard)))
+    case.put(events[0], 0, DRAIN, long_gap=True)
+    case.put_all(probe_fill_min(case, layered, 1, time), 0, DRAIN)
+
+    # The same, with an event late in the step between the cancels and the gap. The event after
+    # the gap has a higher offset than the cancels, but a lower one than that event.
+    layered = keys.take(2, instrument=40)
+    base = ((time >> 21) + 1) << 21
+    time = base + 12345
+    case.put_all([configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16),
+                  add(layered, 0, 0xA0002, 1000, 502000, time), cancel(layered, 0, 0xA0002, 502000, time)], 0)
+    time = base + STEP - 10
+    case.put(fill(other, 0, 1, time), 0)
+    time = base + (1 << 32) + 20000
+    events = [fill(layered, 1, 1000, time)]
+    case.expect_difference("offset of the last tick, not the last event", events,
+                           other_model=case.replay(variant(model_class=TickOffsetModel)))
+    case.put(events[0], 0, DRAIN, long_gap=True)
+    case.put_all(probe_fill_min(case, layered, 1, time), 0, DRAIN)
+
+    # A gap of 2047 steps, which a signed step difference would read as one step back
+    layered = keys.take(3, instrument=40)
+    time += STEP
+    case.put_all([configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16),
+                  add(layered, 0, 0xA0003, 1000, 502000, time), cancel(layered, 0, 0xA0003, 502000, time)], 0)
+    time += STEP
+    case.put(fill(other, 0, 1, time), 0, DRAIN)
+    time += 2047 * STEP + 5
+    assert ((time >> 21) - ((time - 2047 * STEP - 5) >> 21)) % (1 << 11) == 2047
+    events = [fill(layered, 1, 1000, time)]
+    case.expect_difference("largest step difference decaying", events,
+                           other_model=case.replay(variant(DecayingBurstShard)))
+    case.put(events[0], 0, DRAIN, long_gap=True)
+    case.put_all(probe_fill_min(case, layered, 1, time), 0, DRAIN)
+
+    # Cancels on an entry that shard 0 has just swept, then 400 steps in two jumps and a gap of
+    # 3.6 * 10^9 us at the longest half-life. The entry is then 4.44 * 10^9 us old, which a
+    # 32-bit difference reads as 68 steps, about one half-life.
+    case.put_all([configure(HALF_LIFE_SHIFT, 27), configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16)], 0)
+    swept = case.model.shards[0].sweep_index
+    index = next((swept - back) % 512 for back in range(1, 64) if (0, (swept - back) % 512) not in keys.used)
+    assert (swept - index) % 512 < 16
+    layered = keys.take(0, index, instrument=40)
+    case.put_all([add(layered, 0, 0xA0004, 1000, 602400, time),
+                  cancel(layered, 0, 0xA0004, 602400, time)], 0)
+    for _ in range(2):
+        time += 200 * STEP
+        case.put(book_top(40, 1000, 1001, time), 0, DRAIN)
+    time += 3_600_000_000
+    events = [fill(layered, 1, 1000, time)]
+    decayed = alerts_of(case.replay(variant(DecayingBurstShard)), events)
+    assert decayed and decayed[0][1] >> 32 & 0x1F == 18, decayed
+    assert not case.put(events[0], 0, DRAIN, long_gap=True)
+    case.put_all(probe_fill_min(case, layered, 1, time), 0, DRAIN)
+    case.put(configure(HALF_LIFE_SHIFT, 20), 0)
 
     # wrap of the 32-bit timestamp, reached in jumps of less than 2^30 us
     case.put_all([configure(FILL_MIN, 1), configure(CANCEL_RATIO, 16)], 0)

@@ -34,6 +34,8 @@ SLOTS = 1024
 INSTRUMENTS = 512
 VOLUME_MAX = (1 << 24) - 1
 STEP_SHIFT = 21
+STEP_MASK = (1 << STEP_SHIFT) - 1
+CLEAR_STEPS = 1024
 HASH_MULTIPLIER = 0x9E3779B1
 
 
@@ -84,6 +86,11 @@ def highest_bit(value):
     return max(value.bit_length() - 1, 0)
 
 
+def clearing_tick(difference, wrapped):
+    # Beyond 1024 steps the gap alone is over 2^31 us, 16 half-lives at any HALF_LIFE_SHIFT.
+    return wrapped or difference > CLEAR_STEPS
+
+
 def decay_volumes(volumes, stored_time, time, half_life_shift):
     step_shift = min(max(half_life_shift, 6), 27) - 6
     steps = ((time >> step_shift) - (stored_time >> step_shift)) % (1 << (32 - step_shift))
@@ -112,17 +119,25 @@ class Shard:
                                             registers[HALF_LIFE_SHIFT])
         self.times[index] = time
 
+    def clear(self, index, time):
+        self.volumes[index] = [0, 0, 0, 0]
+        self.times[index] = time
+
     # TIME TICK AND SWEEPS
-    def tick(self, time, registers):
+    def tick(self, time, registers, wrapped=False):
         step = time >> STEP_SHIFT
         if not self.ticked:
             self.ticked = True
             self.last_step = step
             return
-        sweeps = min((step - self.last_step) % (1 << 11), ENTRIES)
+        difference = (step - self.last_step) % (1 << 11)
         self.last_step = step
-        for _ in range(sweeps):
-            self.decay(self.sweep_index, time, registers)
+        clearing = clearing_tick(difference, wrapped)
+        for _ in range(ENTRIES if clearing else min(difference, ENTRIES)):
+            if clearing:
+                self.clear(self.sweep_index, time)
+            else:
+                self.decay(self.sweep_index, time, registers)
             self.sweep_index = (self.sweep_index + 1) % ENTRIES
 
     @staticmethod
@@ -185,6 +200,7 @@ class OrchidModel:
         self.touch = [(0, 0, 0, 0)] * INSTRUMENTS
         self.time_seen = False
         self.last_step = 0
+        self.last_offset = 0
         for shard in self.shards:
             shard.reset()
 
@@ -203,13 +219,17 @@ class OrchidModel:
                 self.registers[address] = bits(event, 106, 75) & REGISTER_MASK[address]
             return None
 
+        # A lower offset in the same step can only follow a gap of nearly 2^32 us.
         time = bits(event, 34, 3)
         step = time >> STEP_SHIFT
-        if not self.time_seen or step != self.last_step:
+        offset = time & STEP_MASK
+        wrapped = self.time_seen and step == self.last_step and offset < self.last_offset
+        if not self.time_seen or step != self.last_step or wrapped:
             for shard in self.shards:
-                shard.tick(time, self.registers)
+                shard.tick(time, self.registers, wrapped)
         self.time_seen = True
         self.last_step = step
+        self.last_offset = offset
 
         instrument = bits(event, 123, 115)
         if kind == BOOK_TOP:
