@@ -36,7 +36,7 @@
       "+test=hazards",
       "+test=ticks",
       "+test=core_reset",
-      "+test=tap_reset",
+      "+test=tap_reset +memory_fault",
       "+test=mbist"
     ]
   },

@@ -8,6 +8,8 @@ module fakeram_256x64 (
   input  logic          ce_in
 );
 
+  localparam logic [7:0] FaultWord = 8'hA5;
+
   logic [63:0] mem [256];
 
   // Power up with every bit set, so that a word the reset clear misses shows in the results.
@@ -18,12 +20,17 @@ module fakeram_256x64 (
   end
 
   // Read returns the old word on a write, as the kit's model does.
+  // With +memory_fault, bit 63 of one word reads 0. Functional writes leave bits 63:50 at zero,
+  // so only the memory BIST sees the fault.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      if (addr_in == FaultWord && $test$plusargs("memory_fault")) begin
+        rd_out[63] <= 1'b0;
+      end
     end
   end
 

@@ -9,7 +9,12 @@ module orchid_tb;
   localparam int LatencyLimit = 18;
   localparam int MarchCycles = 2560;    // ten accesses to each of 256 words, one per cycle
   localparam int QuietDelay = 32;       // cycles after the run bit for issued operations to finish
+  localparam int UpdateToReady = 4;     // clk edges from the tck fall in Update-DR to evt_ready low
   localparam logic [31:0] IdCode = 32'h1D5C0001;
+
+  // With +memory_fault every 256x64 macro has a stuck bit, which the touch-table and
+  // order-record fail bits show.
+  localparam logic [25:0] FaultyMacros = 26'h0F3CF3F;
 
   // TAP INSTRUCTIONS
   localparam logic [3:0] InstructionIdCode = 4'h1;
@@ -83,6 +88,8 @@ module orchid_tb;
   logic         failed;
   logic         expect_ready_low;
   logic         noisy_idle;
+  logic         tck_stopped;
+  logic         memory_fault;
   int           accepted;
   longint       accept_edge [EventDepth];
   int           section;
@@ -534,14 +541,46 @@ module orchid_tb;
     fail($sformatf("MBIST_STATUS bit %0d never set", bit_index));
   endtask
 
-  task automatic start_mbist();
+  // Update-DR loads the run bit on its falling tck edge, so the engines start while tck stays
+  // low after that edge.
+  task automatic write_run_tck_stopped();
+    logic unused;
+    tap_instruction(InstructionControl);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tck_stopped = 1'b1;
+    @(negedge tck);
+    tms = 1'b0;
+    bist_start_edge = edges;
+    #0.001;
+    repeat (UpdateToReady) @(posedge clk);
+    @(negedge clk);
+    if (evt_ready !== 1'b0) begin
+      fail($sformatf("evt_ready high %0d clk edges after the tck fall in Update-DR of MBIST_CTRL, with tck stopped",
+                     UpdateToReady));
+    end
+    repeat (60) @(negedge clk);
+    if (evt_ready !== 1'b0) begin
+      fail("evt_ready rose again while tck was stopped after Update-DR");
+    end
+    tck_stopped = 1'b0;
+  endtask
+
+  task automatic start_mbist(input logic stop_tck);
     logic [31:0] status;
     if (evt_ready !== 1'b1) begin
       fail("evt_ready low before the MBIST run");
     end
     write_run(1'b0);
-    write_run(1'b1);
-    bist_start_edge = edges;
+    if (stop_tck) begin
+      write_run_tck_stopped();
+    end else begin
+      write_run(1'b1);
+      bist_start_edge = edges;
+    end
     repeat (12) @(negedge clk);
     expect_ready_low = 1'b1;
     tap_instruction(InstructionStatus);
@@ -579,9 +618,9 @@ module orchid_tb;
     expect_ready_low = 1'b1;
   endtask
 
-  // Shifts a run bit of 1 into MBIST_CTRL and releases rst_n just after the tck edge that
-  // updates it, so both reach the clk domain in the same cycle. A release before that edge
-  // would let the run bit rise after the reset and start the engines.
+  // Shifts a run bit of 1 into MBIST_CTRL and releases rst_n just after the falling tck edge
+  // in Update-DR that loads it, so both reach the clk domain in the same cycle. A release
+  // before that edge would let the run bit rise after the reset and start the engines.
   task automatic tap_run_at_release();
     logic unused;
     tap_step(1'b1, 1'b0, unused);
@@ -591,7 +630,6 @@ module orchid_tb;
     tap_step(1'b1, 1'b0, unused);
     @(negedge tck);
     tms = 1'b0;
-    @(posedge tck);
     #(period_ns * 0.05);
     rst_n = 1'b1;
     release_edge = edges;
@@ -599,11 +637,50 @@ module orchid_tb;
 
   task automatic finish_mbist();
     logic [31:0] status;
+    logic [25:0] expected;
+    expected = memory_fault ? FaultyMacros : 26'h0;
     poll_status(0, status);
-    if (status[1] !== 1'b0 || status[27:2] !== 26'h0) begin
-      fail($sformatf("MBIST finished with status %h, fail bits %h", status, status[27:2]));
+    if (status[1] !== 1'b0 || status[27:2] !== expected) begin
+      fail($sformatf("MBIST finished with status %h, fail bits %h, expected %h", status, status[27:2],
+                     expected));
     end
     $display("MBIST done, status %h", status);
+  endtask
+
+  // MBIST_STATUS must be the instruction, with a finished test whose fail bits are set. rst_n
+  // falls after the tck fall in Select-DR, so fail bits and done clear in the clk domain before
+  // the next rising tck edge. Capture-DR samples at the second, while the synchronizer may
+  // still hold done at 1.
+  task automatic status_across_reset();
+    logic [31:0] status;
+    logic        unused;
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    tms = 1'b0;
+    assert_core_reset();
+    expect_ready_low = 1'b0;
+    @(posedge tck);
+    tap_step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 31, 1'b0, status[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    $display("MBIST_STATUS %h captured as a core reset began", status);
+    if (status[31:28] !== 4'h0 || $isunknown(status)) begin
+      fail($sformatf("MBIST_STATUS read %h as a core reset began", status));
+    end
+    if (status[0] && status[27:2] !== FaultyMacros) begin
+      fail($sformatf("MBIST_STATUS read done with fail bits %h as a core reset began, %h before it",
+                     status[27:2], FaultyMacros));
+    end
+    repeat (6) @(negedge clk);
+    release_core_reset();
+    wait_ready();
+    read_status(status);
+    if (status[1] !== 1'b0 || (status[0] && status[27:2] !== FaultyMacros)) begin
+      fail($sformatf("MBIST_STATUS read %h after a core reset that followed a failing test", status));
+    end
   endtask
 
   // In test mode every wrapper returns its bypass register, which captures the write data, in
@@ -696,6 +773,14 @@ module orchid_tb;
       end
     join
     finish_section();
+
+    // failing memory test, then a core reset as its status is captured
+    if (!memory_fault) begin
+      fail("the status capture across a core reset needs +memory_fault");
+    end
+    start_mbist(1'b0);
+    finish_mbist();
+    status_across_reset();
   endtask
 
   task automatic run_mbist();
@@ -706,7 +791,7 @@ module orchid_tb;
     finish_section();
 
     // whole run, then a core reset with the run bit still set
-    start_mbist();
+    start_mbist(1'b1);
     finish_mbist();
     read_run(1'b1);
     tap_capture_update(1'b0);
@@ -726,7 +811,7 @@ module orchid_tb;
     end
 
     // core reset in mid-run
-    start_mbist();
+    start_mbist(1'b1);
     core_reset(2);
     read_status(status);
     if (status[1] !== 1'b0) begin
@@ -737,7 +822,7 @@ module orchid_tb;
     finish_section();
 
     // TAP reset in mid-run
-    start_mbist();
+    start_mbist(1'b1);
     tap_reset_pulse();
     expect_idcode("after trst_n in an MBIST run");
     tap_instruction(InstructionStatus);
@@ -783,7 +868,7 @@ module orchid_tb;
 
     // whole run in test mode
     test_mode = 1'b1;
-    start_mbist();
+    start_mbist(1'b1);
     finish_mbist_bypassed();
     test_mode = 1'b0;
   endtask
@@ -810,6 +895,8 @@ module orchid_tb;
     failed = 1'b0;
     expect_ready_low = 1'b0;
     noisy_idle = 1'b1;
+    tck_stopped = 1'b0;
+    memory_fault = 1'b0;
     accepted = 0;
     section = 0;
     alerts_seen = 0;
@@ -841,6 +928,7 @@ module orchid_tb;
     // plusargs and case files
     period_ns = 1.17647;
     void'($value$plusargs("period_ns=%f", period_ns));
+    memory_fault = $test$plusargs("memory_fault");
     if (!$value$plusargs("test=%s", test)) begin
       test = "none";
       fail("no +test given");
@@ -872,6 +960,9 @@ module orchid_tb;
           #10;
           tck = 1'b0;
           #10;
+          while (tck_stopped) begin
+            #20;
+          end
         end
       end
       begin
