@@ -9,7 +9,7 @@ module orchid_tb;
   localparam int LatencyLimit = 18;
   localparam int MarchCycles = 2560;    // ten accesses to each of 256 words, one per cycle
   localparam int QuietDelay = 32;       // cycles after the run bit for issued operations to finish
-  localparam int UpdateToReady = 4;     // clk edges from the tck fall in Update-DR to evt_ready low
+  localparam int UpdateToReady = 5;     // clk edges from the tck fall in Update-DR to evt_ready low
   localparam logic [31:0] IdCode = 32'h1D5C0001;
 
   // With +memory_fault every 256x64 macro has a stuck bit, which the touch-table and
