@@ -88,8 +88,8 @@ Rows P1 to P3 come from a second reading of the plan and the requirements, in wh
    * - P2
      - The 32-bit microsecond timestamp wraps every 71.6 minutes. An entry idle for about 4,295 s read a difference of 0.03 s and returned its old volumes almost in full.
      - high
-     - Each shard sweeps one entry per 2^21 us of event time, driven by time ticks from the top, so no entry is left unvisited for 2^30 us, and a long gap is made up by a burst of sweeps. HALF_LIFE_SHIFT is clamped to 27.
-     - bench time run (step crossings, a gap over 2^31 us and a wrap) against the model
+     - Each shard sweeps one entry per 2^21 us of event time, driven by time ticks from the top, so no entry is left unvisited for 2^30 us, and a long gap is made up by a burst of sweeps. HALF_LIFE_SHIFT is clamped to 27. A tick after a gap of more than 1024 steps, or one that the top flags because a timestamp fell below the last within the same step, clears the entries of its burst instead of decaying them by a wrapped age.
+     - bench time run (step crossings, gaps of 1024, 1025 and 2047 steps, a gap of 2^32 - 1 us within one step, a gap between the last tick's offset and the last event's, and a burst after 3.6 x 10^9 us at HALF_LIFE_SHIFT 27) against the model, and the model's own tests
    * - P3
      - Port delays had no stated clock reference. Port registers are clocked about 510 ps after the ``clk`` pin, so a feed handler aligned to the pin sees ``evt_ready`` late and breaks hold at ingress.
      - medium

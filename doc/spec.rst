@@ -17,7 +17,7 @@ Processing order
 
 Every result is defined by processing events one at a time in stream order.
 The top handles book-top updates, configuration of its own registers and reserved types.
-It sends every add, cancel and fill to the shard that its key hashes to, every configuration packet to all four shards, and a time tick to all four shards when the time step changes (section Time ticks and sweeps).
+It sends every add, cancel and fill to the shard that its key hashes to, every configuration packet to all four shards, and a time tick to all four shards when the time step changes or a gap of nearly 2^32 us ends in the same step (section Time ticks and sweeps).
 
 Scoring arithmetic
 ------------------
@@ -125,12 +125,12 @@ A stored time is only meaningful while the entry is less than ``2^32`` us old, a
 Each shard therefore sweeps its entries in the background, so that none is left unvisited for ``2^30`` us, and clears every entry after a gap of more than ``2^31`` us.
 
 - The top keeps the step ``ts[31:21]`` and the offset ``ts[20:0]`` of the last timestamped event (types 0 to 3), and a flag that one was seen, all cleared by reset.
-- Before dispatching a timestamped event, the top sends a time tick with the event's timestamp to all four shards, in stream order ahead of the event, when the event is the first after reset, when its step differs from the last one, or when its step equals the last one and its offset is below the last one. Timestamps never decrease, so a lower offset in the same step can only follow a gap of nearly ``2^32`` us, and its tick carries the clearing flag (Orchid-SLD interface, section Shard ports).
+- Before dispatching a timestamped event, the top sends a time tick with the event's timestamp to all four shards, in stream order ahead of the event, when the event is the first after reset, when its step differs from the last one, or when its step equals the last one and its offset is below the last one. The true gap between timestamped events is below ``2^32`` us, so a lower offset in the same step can only follow a gap of nearly ``2^32`` us, and its tick carries the clearing flag (Orchid-SLD interface, section Shard ports).
 - A shard that receives its first tick after reset records its step and sweeps nothing.
 - On every later tick with timestamp ``T``, the shard takes the step difference ``D = (T[31:21] - last[31:21]) mod 2^11`` and records ``T[31:21]``.
 - A tick with the clearing flag, or with ``D > 1024``, is a clearing tick. It sets the sweep count to 512, and each of these sweeps clears its entry.
 - Any other tick adds ``min(D, 512)`` to the sweep count, saturating at 512, and each of its sweeps decays its entry.
-- While the sweep count is not zero, the shard's next operation is a sweep of entry ``sweep_index`` at time ``T``, ahead of any later command. ``sweep_index`` then increments modulo 512 and the count decrements. It is 0 after reset, and a burst of 512 leaves it where it was.
+- While the sweep count is not zero, the shard's next operation is a sweep of entry ``sweep_index`` at time ``T``, ahead of any later command. ``sweep_index`` is 0 after reset and increments modulo 512, and the count decrements. A burst of 512 leaves ``sweep_index`` where it was.
 
 A decaying sweep is a null update: decay to ``T`` with ``delta`` 0, and store ``T``.
 A clearing sweep sets the four volumes to zero and stores ``T``.
