@@ -329,7 +329,7 @@ Mutants
 Sign-off's mutant check is not one of these scripts, but its survivors are recorded here.
 It builds the bench on the RTL as Yosys reads it and switches on one mutant at a time, in all four copies at once for a shard mutant.
 The bench sees only the top's ports, so a mutant that changes nothing there cannot be caught.
-The last runs with the default draw, at two decay multipliers (commit f0cc880 and the sign-off runs of the builds of commits 04eb71b and 3d5d980), gave these figures. The tables below the first one also keep the survivors of the four-multiplier runs.
+The last runs with the default draw, at two decay multipliers (``signoff run ... --only lock,design,bench,coverage,mutants`` at commit 402dfdd, folders build/signoff/orchid_top_function and orchid_shard_function), gave these figures. The tables below the first one also keep the survivors of earlier draws and of the four-multiplier runs.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +338,8 @@ The last runs with the default draw, at two decay multipliers (commit f0cc880 an
      - All modules
      - Control logic
    * - ``orchid_shard``
-     - 30 of 30
-     - 20 of 20, 2 more proved equivalent
+     - 29 of 30
+     - 20 of 20, 1 more proved equivalent
    * - ``orchid_top``
      - 29 of 30
      - 20 of 20, 1 more proved equivalent
@@ -359,6 +359,9 @@ The last runs with the default draw, at two decay multipliers (commit f0cc880 an
    * - ``u_shard1.u_issue.command[0]`` stuck at 0 in the configuration decode
      - top 3
      - survives, changes no top port
+   * - ``u_sweep.elapsed_steps[5]`` stuck at 1 in the clearing-tick decode
+     - shard 15
+     - survives, changes no top port under legal input
 
 SRAM bypass register
 ~~~~~~~~~~~~~~~~~~~~
@@ -398,6 +401,15 @@ The top builds every tick with zero in the register-address field, bits 84:77, a
 The tick pops the command as before.
 The same trace comparison showed no change at the top's ports, and no run of the top can send a tick with another address, so the mutant is equivalent at this level.
 It stays a listed survivor.
+
+Clearing tick at exactly 1024 steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With bit 5 of the step difference stuck at 1 in the shard's decode of a clearing tick, a tick whose step difference is exactly 1024 clears the entries of its burst instead of decaying them.
+At such a tick every entry was last written in the previous tick's step or earlier, so each entry's time, truncated to the decay table's step, lies at least 1024 table steps of ``2^21`` us behind the tick's.
+At the largest HALF_LIFE_SHIFT (27) the table step is ``2^21`` us and 1024 of them are 16 half-lives, and smaller shifts have shorter steps, so the decay gives zero volumes and stores the tick's time, exactly as a clear does.
+The bench's run ``ticks`` sends a gap of exactly 1024 steps and one of 1025, and it passes with and without the mutant.
+That argument was made from the RTL and was not proved by a tool, so the mutant stays a listed survivor.
 
 Not yet run
 -----------
