@@ -11,9 +11,13 @@
 # A copy's name is the gate's with _copy and its number.
 #
 # The groups come from halving the registers across the wider side of their
-# box, at the median, until each half holds at most gate_group_size.
-proc gate_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
+# box, at the median, until each half holds at most gate_group_size. A level
+# that sets gate_group_span also halves a group whose box is wider plus higher
+# than that many um: in the shard's build of commit 94ee9bc one copy of the
+# product gate drove 11 registers over a box of 50 by 38 um, and their clock
+# slew reached 93 ps at TT against the 60 ps limit.
+proc gate_groups {sinks size {span 0}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -25,6 +29,10 @@ proc gate_groups {sinks size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set compact [expr {$span == 0 || $width + $height <= $span}]
+  if {[llength $sinks] <= $size && $compact} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -32,8 +40,8 @@ proc gate_groups {sinks size} {
   }
   set sorted [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [gate_groups [lrange $sorted $half end] $size]]
+  return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [gate_groups [lrange $sorted $half end] $size $span]]
 }
 
 proc sink_point {iterm} {
@@ -41,8 +49,9 @@ proc sink_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc clone_clock_gates {size} {
+proc clone_clock_gates {size {span_um 0}} {
   set block [ord::get_db_block]
+  set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -61,7 +70,7 @@ proc clone_clock_gates {size} {
         lappend sinks $iterm
       }
     }
-    set groups [gate_groups $sinks $size]
+    set groups [gate_groups $sinks $size $span]
     if {[llength $groups] < 2} {
       continue
     }
@@ -134,6 +143,7 @@ proc flatten_gate_trees {size master} {
   set block [ord::get_db_block]
   set flattened 0
   set removed 0
+  set dummies 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -143,7 +153,16 @@ proc flatten_gate_trees {size master} {
     if {![llength $buffers] || [llength $sinks] > $size} {
       continue
     }
+    # The tree builder's dummy loads balanced the removed buffers' branches and
+    # would only load the gate.
     foreach sink $sinks {
+      set inst [$sink getInst]
+      set output [$inst getFirstOutput]
+      if {[string match clkload* [$inst getName]] && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+        odb::dbInst_destroy $inst
+        incr dummies
+        continue
+      }
       $sink disconnect
       $sink connect $net
     }
@@ -159,5 +178,5 @@ proc flatten_gate_trees {size master} {
     $gate swapMaster [[ord::get_db] findMaster $master]
     incr flattened
   }
-  puts "clock gates: $flattened gates drive their registers, $removed tree buffers removed"
+  puts "clock gates: $flattened gates drive their registers, $removed tree buffers and $dummies dummy loads removed"
 }

@@ -13,7 +13,7 @@ set db [ord::get_db]
 # every group of that many of its registers (flow/clone_gates.tcl).
 if {[info exists gate_group_size]} {
   source flow/clone_gates.tcl
-  clone_clock_gates $gate_group_size
+  clone_clock_gates $gate_group_size [expr {[info exists gate_group_span] ? $gate_group_span : 0}]
 }
 
 # SRAM CLOCKS

@@ -52,6 +52,9 @@ set scan_order_script flow/scan_order.tcl
 # Clock gates are copied for each group of at most this many of their
 # registers, each copy driving its registers without a tree of its own.
 set gate_group_size 16
+# A group is also split while its registers' box is wider plus higher than
+# this many um, since each copy drives its registers without a tree.
+set gate_group_span 50
 # The flavour of a gate that drives its registers without a tree below it.
 set gate_tree_cell ICGx3_ASAP7_75t_R
 
