@@ -1,0 +1,98 @@
+RTL repairs after layout: long gaps, the update edge and the fail bits
+=====================================================================
+
+Three faults of the RTL were found after both levels had been laid out and signed off.
+Each is mended at its cause, each has a bench test that fails on the RTL of commit 659049b, and both levels were laid out again from synthesis.
+
+Faults and mends
+----------------
+
+- Long gaps between events (commits bb4b59d and a629aa9). A gap of ``2^32 - d`` us that ends in the step where it began sent no tick, and the shard's step difference read 0, so old volumes survived 4,096 half-lives. A burst of sweeps after a gap of more than about ``3.2 x 10^9`` us decayed entries by a wrapped age. The top now keeps the offset of the last timestamped event and sends a tick, flagged in bit 114 of the command, when a timestamp falls below it within one step, and a shard clears the entries of a burst that follows a flagged tick or a step difference above 1024 (Orchid-SLD specification, section Time ticks and sweeps).
+- The MBIST_CTRL update edge (commit fac26d1). The run bit, the instruction and the Test-Logic-Reset actions were loaded on the rising edge of ``tck`` that leaves Update-DR, Update-IR or Test-Logic-Reset, so a run bit written with ``tck`` then stopped low started nothing. They are now loaded on the falling edge in those states, as IEEE 1149.1 asks, and ``evt_ready`` is low from the fifth rising edge of ``clk`` after that edge at the latest (Orchid-SLD interface, section Test access port).
+- Fail bits across a core reset (commit fec0736). A core reset cleared every engine's fail bits on the same edge as done, while the test access port still saw done through its synchronizer, so a capture could read done 1 with the fail bits cleared. The fail bits now hold through a core reset and are cleared by a start.
+
+Bench tests
+-----------
+
+Each new test was run on the RTL of commit 659049b with the rest of the bench, in a worktree of its own (``signoff run signoff/orchid_top.toml --only lock,design,bench``), and failed there; the other nine runs passed:
+
+===================== =========================================================================================================
+Run                   Failing line on the RTL of commit 659049b
+===================== =========================================================================================================
+``ticks``             ``BENCH FAIL extra, repeated, wrong or out-of-order alert (test ticks, edge 7428)``, alert 077a14322b803038
+``tap_reset``         ``BENCH FAIL MBIST_STATUS read done with fail bits 0000000 as a core reset began, 0f3cf3f before it``
+``mbist``             ``BENCH FAIL evt_ready high 5 clk edges after the tck fall in Update-DR of MBIST_CTRL, with tck stopped``
+===================== =========================================================================================================
+
+- ``ticks`` holds case A (a gap of ``2^32 - 1`` us that ends in its own step), gaps of exactly 1024, 1025 and 2047 steps, a same-step gap whose offset lies between the last tick's and the last event's, and case B shortened to two jumps of 200 steps and a gap of ``3.6 x 10^9`` us at HALF_LIFE_SHIFT 27. The bench stops at its first failure, so the blocks after case A were judged on the old RTL against expected alerts from the model before the mend: that pairing passed, and the mended model differs from it on case A, the between-offsets gap, the 2047-step gap and case B.
+- ``tap_reset`` now runs with ``+memory_fault``, under which bit 63 of word 0xA5 of every 256x64 model reads 0. Functional writes leave that bit at 0, so only the memory test sees it.
+- ``mbist`` starts every memory test through an Update-DR after which ``tck`` stays low for about 80 ns.
+
+Function checks on the mended RTL (commit 402dfdd, ``--only lock,design,bench,coverage,mutants``)::
+
+    orchid_top    bench 16 of 16, lines 782 of 782, branches 433 of 433, mutants 29 of 30, control 20 of 20 (1 more proved equivalent)
+    orchid_shard  bench 15 of 15, lines 459 of 459, branches 239 of 239, mutants 29 of 30, control 20 of 20 (1 more proved equivalent)
+    figures: bench_virus_kevent_cycles=1000 bench_shard_kevent_cycles=1980 bench_hotkey_kevent_cycles=5902 bench_alert_latency_cycles=18 bench_reset_ready_cycles=270
+
+The shard's survivor is the clearing-tick decode at exactly 1024 steps, and the top's is the tick taken as a configuration write (doc/checks.rst, section Mutants).
+The twelve runs simulate in about 0.8 s together.
+
+Synthesis
+---------
+
+Cell counts of ``make synth`` (``1_synth_stat.txt``):
+
+================ ======================== ========================
+Level            Commit 659049b           Commit 94ee9bc
+================ ======================== ========================
+``orchid_shard`` 23,826 cells, 8,465 um2  23,826 cells, 8,438 um2
+``orchid_top``   16,608 cells, 4,353 um2  16,900 cells, 4,382 um2
+================ ======================== ========================
+
+Shard layout
+------------
+
+Every stage ran from an empty build folder (``make final LEVEL=orchid_shard``).
+
+The first build (RTL of commit 94ee9bc, eight threads) met timing, setup +28.3 ps at SS and hold +14.7 ps at FF in sign-off, and every check but one passed (``signoff run signoff/orchid_shard.toml -j 3 --record``)::
+
+    FAIL  clocks       12 of 15 items passed, 773 s
+            fail slew/func/TT: 93.189 ps (at most 60), u_state.product_index_q[1]$_DFF_P_/CLK; 11 of 2650 pins over
+    SIGNOFF FAIL orchid_shard (not signed off): 27 passed; failed: clocks
+
+All 11 pins hang on ``u_state.u_gate_product.cell_copy2``, one of the eight copies of the product gate, which drives its registers without a tree below it.
+Its group of 11 registers and one dummy load of the removed tree spread over 89 um (box width plus height), from ``u_state.product_index_q`` near x = 80 um to ``u_state.product_time_q[11]`` at x = 131 um, and the gate's output slew was 66.6 ps.
+The next widest groups spanned 57, 55 and 49 um and stayed within the limit.
+The halving of a gate's registers at the median stops at 16 registers, whatever their spread.
+
+Commit 9f0db3c halves a shard group further while its box exceeds 50 um, and drops the tree builder's dummy loads from gates that drive their registers.
+The second build ran from the tree stage at twelve threads:
+
+- Tree stage: 76 gate copies (70 before), the product gate's 89 registers in 12 groups, 279 tree buffers and 15 dummy loads removed; the widest group spans 48.7 um. 575 hold buffers; SS setup +21.3 ps, FF hold +15.0 ps.
+- Global route: 153 hold buffers; SS setup -5.3 ps (total -9.6 ps), FF hold +15.2 ps.
+- Detailed route: no markers, 18 minutes; setup -6.9 ps at SS on its extraction.
+- ECO: 6 cells resized for setup, 4 repair and 14 hold buffers; its incremental route ended with no markers; setup +32.3 ps at SS, hold +14.7 ps at FF in the final report.
+
+Sign-off of the second build (``signoff run signoff/orchid_shard.toml -j 3 --record``, folder build/signoff/orchid_shard)::
+
+    PASS  clocks       15 of 15 items passed, 978 s
+    PASS  slack        54 of 54 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 1065 s
+    SIGNOFF PASS orchid_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================== ================= =================
+Figure                     First build       Second build
+========================== ================= =================
+Setup at SS (func)         +28.3 ps          +30.8 ps
+Hold at FF (func)          +14.7 ps          +14.7 ps
+Clock slew (worst, TT)     93.2 ps, failed   51.2 ps
+Clock skew, mean latency   not read          42.2 ps, 242.4 ps
+Static IR drop             not read          3.03 mV (0.48%)
+Power, virus workload      27.77 mW          27.81 mW
+Cell area                  3,393 um2         3,397 um2
+Wire length                170,108 um        170,131 um
+========================== ================= =================
+
+The deck ran on 39 of the die's 192 windows, as sign-off draws them.
+
+.. image:: routing_shard_repairs.png
