@@ -96,3 +96,24 @@ Wire length                170,108 um        170,131 um
 The deck ran on 39 of the die's 192 windows, as sign-off draws them.
 
 .. image:: routing_shard_repairs.png
+
+Top layout
+----------
+
+``make final LEVEL=orchid_top`` at twelve threads on the signed-off shard's views, every stage from synthesis (layout inputs of commit 9f0db3c; the top's steps act as at commit 7638962, since commit 9f0db3c changes only what the shard sets).
+
+- Synthesis: 16,900 cells. Placement and the fences as before.
+- Tree stage: 326 clock gate copies; the shards' registers at 396.9 to 405.0 ps against a target of 408.5 ps (a delay buffer at ``u_shard0/clk`` and ``u_shard1/clk`` taken off again), 87 balance buffers, 48 lock-up latches, 1,222 hold buffers; the capture fence took 833 buffers and grew to 93.15 to 167.13 um. After repair setup -53.2 ps at SS, hold +13.0 ps at FF.
+- Global route: no overflow after five extra iterations, 38 hold buffers; setup +20.1 ps at SS, hold +15.1 ps at FF.
+- Floorplan check on the global-route database (``flow/check_floorplan.py``): 8 of 10 items pass. The channels hold 296 cells (west) and 180 (east), all repeaters of crossing nets but two tree cells, which the tree stage places after the placement stage has cleared the channels::
+
+      fail: every unfenced netlist cell in the column (1 outside)
+        clkbuf_0_u_alert_merge.merge_clk_copy3 outside the column
+      fail: channels hold only repeaters of the nets that cross them
+        W channel: clkload3 (clock buffer, other net)
+        E channel: clkbuf_0_u_alert_merge.merge_clk_copy3 (logic, top)
+
+- Detailed route: no markers, 48 minutes; setup +2.3 ps at SS and hold -1.3 ps at FF on its extraction.
+- First ECO: 73 new or resized cells (58 hold buffers), 2,231 nets routed again, three from the pin-cut search; markers 5,276, 2,049, then 3, 3 and 0 over the router's passes, about 55 minutes; after it setup +20.4 ps at SS, hold +14.6 ps at FF.
+- Flavour round: no cell changed flavour; setup +22.2 ps, hold +14.6 ps.
+- Slew round: 124 pins within 10% of the slew limit, 15 buffers in 8 nets (16 new or resized cells), 598 nets routed again, one from the pin-cut search; markers 2,153 and 1,207 over its first two passes when this part of the record was written.

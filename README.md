@@ -7,46 +7,46 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of commit f194b60: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_leaves.png)
 
-**Status: signed off, release 1.0.** Both levels end in SIGNOFF PASS in one `make signoff` from a clean checkout of commit 9b47fbb, which is release 1.0 (runs/release_1_0.rst). The shard's databases come from the flow as it stands since commit 04eb71b and the top's from the flow as it stands since commit d899227, and the checkout ran none of their stages again: its `build` was linked to the folder of those builds, whose stages are stamped by the content of their inputs, so only the GDS streaming and the layout pictures ran again. The project's own checks pass too, except the clock skew through the hierarchy (205.1 ps against 100 ps, on a clock gate's enable path) and the channel check at placement (13 cells other than crossing-net repeaters), which stay on the pending list with their causes, so `make signoff` itself ends with an error from the clock check. CI passed on the release commit in 11.5 minutes, on commit 7e7c50a (15 steps, 0 failed, 9.3 minutes at four threads) and on commit 26552f7 (15 steps, 0 failed, 12.5 minutes at four threads, beside two layout runs).
+**Status: the mended RTL is laid out again; the shard is signed off, the top is not yet.** Release 1.0 (commit 9b47fbb, runs/release_1_0.rst) was signed off at both levels, but three faults of its RTL were found after it: old volumes survived a legal gap of nearly 2^32 us between events, the MBIST_CTRL run bit waited for the rising edge of `tck` that leaves Update-DR, and a core reset cleared the memory test's fail bits while the test access port still saw done. Each is mended at its cause and has a bench test that fails on the old RTL (runs/rtl_repairs.rst), so the layout of release 1.0 no longer matches the RTL and is not the current state. Both levels were laid out again from synthesis in an empty build folder. The shard (layout inputs of commit 9f0db3c) ends SIGNOFF PASS with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps. The top was laid out on the same build at twelve threads: its detailed route ended with no markers, its first ECO left setup +20.4 ps at SS and hold +14.6 ps at FF with no markers, and its slew and trunk rounds were still running when this was written, so the top has not been signed off on the mended RTL and the top's figures in the table come from layouts of the earlier RTL. No ECO script or metal patch of the earlier layout is left outside the flow: every ECO stage of the flow ran again on the new layout.
 
-**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst). The shard, built at commit 5250955 and unchanged since, ends SIGNOFF PASS with setup +38.7 ps and hold +14.7 ps (`signoff run signoff/orchid_shard.toml --record`). The top's build of commit 151f76f ended sign-off with SIGNOFF FAIL on one routing item, one M5 spacing marker beside the clock trunk (13 in the build of commit f194b60), with setup +40.6 ps at SS, hold +14.0 ps at FF and every other check passing; a trunk round that routed the trunk's six close neighbours again left two markers, and a round that routes the trunk itself around them (commit 681aac2) routed clean, after which sign-off's routing check alone passes on the build of commit 7638962 (its whole sign-off has not been run). The top's build of commit 7638962 passes the floorplan check's channel item after its first ECO route, and its trunk round had not reached sign-off when this was written (listed in `signoff/pending`). Clock skew through the hierarchy stays at 137.8 ps against 100 ps (build of commit f194b60), with insertion 409.9 ps. So release 1.0 stays the signed-off state, and the table below gives the latest figure of each target with the build that made it.
+**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), and splits a shard clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst). The table below gives the latest figure of each target with the build that made it.
 
-**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst).
 
 ## Targets and results
 
-Each row gives the latest figure of its target, with the run and commit that made it. "Release run" is `make signoff` in a clean checkout of commit 9b47fbb, which runs sign-off at both levels and then the project's checks (runs/release_1_0.rst). Earlier figures are in runs/index.rst and the run records.
+Each row gives the latest figure of its target, with the run and commit that made it. "Release run" is `make signoff` in a clean checkout of commit 9b47fbb, which runs sign-off at both levels and then the project's checks (runs/release_1_0.rst). A figure marked "on the RTL before the repairs" comes from a layout of the RTL before commit 94ee9bc, whose top has not been signed off on the mended RTL yet. Earlier figures are in runs/index.rst and the run records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +38.7 ps (5250955); top +40.6 ps (151f76f), +45.1 ps in release 1.0 | sign-off's slack check: shard run of the build of 5250955, top run of the build of 151f76f before its trunk round (SIGNOFF FAIL on routing alone) | 5250955; 151f76f |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF (5250955); top +14.0 ps at FF, +20.7 ps at TT (151f76f) | same | 5250955; 151f76f |
-| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,081 ps at SS (9b47fbb); top +446.4 ps at SS (f194b60) | same | 9b47fbb; f194b60 |
-| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9b47fbb |
-| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9b47fbb |
-| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | 9b47fbb |
-| Alert latency | 18 edges | 18 | same | 9b47fbb |
-| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,602 own cells | sign-off's size check | 9b47fbb |
-| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | 9b47fbb |
-| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | 9b47fbb |
-| Shard utilization | 52% (50 to 54%) | 52.6% placed, 53.8% in sign-off's count | `make check-floorplan`; `checks/targets.py` in the release run | 04eb71b; 9b47fbb |
-| SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% | `checks/targets.py` in the release run | 9b47fbb |
-| Channels between shards | at most 10 um, for wires | 7.97 um; at placement every cell in them is a repeater of a crossing net (west 276, east 179, worst slew 233.2 ps); in the build of 7638962, at global route and after the first ECO, too (west 25 clock and 271 repair buffers of crossing nets, east 19 and 162, worst slew 304.5 ps); in the builds of f194b60 and 151f76f the west channel held 212 hold buffers and 27 repair buffers of other nets after routing, and each channel a lock-up latch (runs/capture_fence.rst) | `flow/check_floorplan.py` on the top's placement (runs/clock_gates.rst) and on the routed databases | 5250955; 7638962 |
-| Hold buffers | (a third of the top's own cells in the first pass) | shard 677 at the clock tree, 21 at global route and 21 in the ECO, with 13 lock-up latches (5250955); top 1,329, 54 and 55, with 30 lock-up latches (7638962; 7,474 in the first pass) | the flow's logs (runs/index.rst, runs/clock_gates.rst, runs/capture_fence.rst) | 5250955; 7638962 |
-| Clock skew through the hierarchy | 100 ps at SS | 137.8 ps, missed (188.7 ps in the build of 5250955), on a shard register into the gating check of a top clock gate copy whose clock pin stands the tree builder's levels above its registers; all registers lie within 306.7 to 409.9 ps (runs/clock_leaves.rst) | `checks/clock_tree.py` on the sign-off runs of the build of f194b60 | f194b60 |
-| Clock insertion delay through the hierarchy | 595 ps at SS | 409.9 ps, met (642.5 ps in the first pass) | same | f194b60 |
-| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 236.3 ps mean latency, 46.1 ps skew | sign-off's clocks check of the shard | 5250955 |
-| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +38.7 ps at SS, hold +14.7 ps at FF, shift met | `checks/flat_timing.py` on the sign-off runs of the build of f194b60 | f194b60 |
-| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 2.50 mV (0.40%) at 27.85 mW | sign-off's ir check of the shard | 9b47fbb |
-| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.84 mV (1.56%) at worst (f194b60); 9.81 mV on VDD, 9.45 mV on VSS in release 1.0 (14.3 mV before the grid change) | sign-off's ir check of the top (runs/top_grid.rst, runs/clock_leaves.rst) | 9b47fbb; f194b60 |
-| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.83 mV on VDD (u_shard0), 15.17 mV on VSS (u_shard3); hot spots of release 1.0 in runs/ir_hot_spots.rst | `checks/ir_levels.py` on the sign-off runs of the build of f194b60 (the same figures as on those of 5250955) | f194b60 |
-| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 to 3.022 mW and 5.023 to 5.025 mW | `checks/ir_map.py` in the release run | 9b47fbb |
-| Timing after the last grid change | setup and hold met | met at both levels: top +45.1 ps setup, +7.5 ps hold; the shard's grid did not change | sign-off's slack check (runs/top_grid.rst) | 9b47fbb |
-| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; clock slew 23.8 ps at the top (151f76f; 110.47 ps in the build of 5250955) | sign-off's electrical and clocks checks | 9b47fbb; 151f76f |
-| Scan chains | at most 1,500 flops | shard 649 to 673 (5250955); top 1,446 to 1,458 in chains 0 to 3 and 695 to 720 through each shard, with 82 lock-up latches, all 20 shifting (f194b60) | `checks/scan_shift.py` at both levels | 5250955; f194b60 |
-| DRC and LVS | no class of error beyond a stock block's | shard passes (DRC on 39 of 192 windows); top passes DRC (214 of 1,066 windows) and LVS, but its routing check finds one M5 spacing marker beside the clock trunk (151f76f; 13 in the build of f194b60) and two after the first trunk round (f035b51) | sign-off's drc, lvs and routing checks | 9b47fbb; 151f76f |
-| Power under the virus workload | (estimate) | shard 27.94 mW (5250955); top 124.44 mW with the four copies (151f76f; runs/virus.rst for release 1.0) | sign-off's power check; `checks/virus.py` | 5250955; 151f76f |
-| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) in the release run; on the latest builds shard SIGNOFF PASS (5250955) and top SIGNOFF FAIL on routing alone (151f76f, before and after its first trunk round) | release run; sign-off runs of those builds | 9b47fbb; 151f76f |
+| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +30.8 ps; top +40.6 ps on the RTL before the repairs | sign-off's slack check: shard run of the build of 9f0db3c; top run of the build of 151f76f | 9f0db3c; 151f76f |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF; top +14.0 ps at FF on the RTL before the repairs | same | 9f0db3c; 151f76f |
+| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,145 ps at SS; top +446.4 ps at SS on the RTL before the repairs | same | 9f0db3c; f194b60 |
+| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9f0db3c |
+| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9f0db3c |
+| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | 9f0db3c |
+| Alert latency | 18 edges | 18 | same | 9f0db3c |
+| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820 in sign-off's count; top 16,900 in synthesis's | sign-off's size check; `make synth` | 9f0db3c |
+| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | 9f0db3c |
+| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | `flow/check_floorplan.py` at global route | 9f0db3c |
+| Shard utilization | 52% (50 to 54%) | 53.4% in sign-off's count | sign-off's placement check | 9f0db3c |
+| SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% on the RTL before the repairs | `checks/targets.py` in the release run | 9b47fbb |
+| Channels between shards | at most 10 um, for wires | 7.97 um; at global route 296 cells in the west channel and 180 in the east, all repeaters of crossing nets but a dummy load of the tree builder in the west and a tree buffer of a clock gate copy in the east (worst slew 306.5 ps) | `flow/check_floorplan.py` on the top's global-route database | 9f0db3c |
+| Hold buffers | (a third of the top's own cells in the first pass) | shard 575 at the clock tree, 153 at global route and 14 in the ECO, with 14 lock-up latches; top 1,222 at the clock tree and 38 at global route, with 48 lock-up latches | the flow's logs (runs/rtl_repairs.rst) | 9f0db3c |
+| Clock skew through the hierarchy | 100 ps at SS | 137.8 ps, missed, on the RTL before the repairs, on a shard register into the gating check of a top clock gate copy whose clock pin stands the tree builder's levels above its registers (runs/clock_leaves.rst) | `checks/clock_tree.py` on the sign-off runs of the build of f194b60 | f194b60 |
+| Clock insertion delay through the hierarchy | 595 ps at SS | 409.9 ps, met, on the RTL before the repairs | same | f194b60 |
+| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 242.4 ps mean latency, 42.2 ps skew | sign-off's clocks check of the shard | 9f0db3c |
+| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +38.7 ps at SS, hold +14.7 ps at FF, shift met, on the RTL before the repairs | `checks/flat_timing.py` on the sign-off runs of the build of f194b60 | f194b60 |
+| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 3.03 mV (0.48%) at 27.81 mW | sign-off's ir check of the shard | 9f0db3c |
+| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.84 mV (1.56%) on the RTL before the repairs | sign-off's ir check of the top (runs/top_grid.rst, runs/clock_leaves.rst) | f194b60 |
+| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.83 mV on VDD (u_shard0), 15.17 mV on VSS (u_shard3) on the RTL before the repairs | `checks/ir_levels.py` on the sign-off runs of the build of f194b60 | f194b60 |
+| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 to 3.022 mW and 5.023 to 5.025 mW on the RTL before the repairs | `checks/ir_map.py` in the release run | 9b47fbb |
+| Timing after the last grid change | setup and hold met | neither grid changed since release 1.0; met at the shard (+30.8 ps, +14.7 ps) | sign-off's slack check | 9f0db3c |
+| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | shard passes, clock slew 51.2 ps (93.2 ps in the first build of the mended RTL, runs/rtl_repairs.rst); top clock slew 23.8 ps on the RTL before the repairs | sign-off's electrical and clocks checks | 9f0db3c; 151f76f |
+| Scan chains | at most 1,500 flops | shard 649 to 671 flops, 14 lock-up latches, all 4 shifting; top 1,446 to 1,458 and 695 to 720 through each shard, all 20 shifting, on the RTL before the repairs | `checks/scan_shift.py` at both levels | 9f0db3c; f194b60 |
+| DRC and LVS | no class of error beyond a stock block's | shard passes (DRC on 39 of 192 windows); top not yet run on the mended RTL | sign-off's drc, lvs and routing checks | 9f0db3c |
+| Power under the virus workload | (estimate) | shard 27.81 mW; top 124.44 mW with the four copies on the RTL before the repairs | sign-off's power check | 9f0db3c; 151f76f |
+| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks); top not yet run on the mended RTL | sign-off run of the shard's build | 9f0db3c |
 
 ## Building
 
@@ -98,16 +98,18 @@ Closed:
 - the top's clock slew: registers on upper tree nets get a leaf buffer of their own, and sign-off's clocks check passes at the top (24.3 ps, build of commit f194b60)
 - the delay chain at a shard's clock pin keeps a buffer only where it brings the shard nearer the target: all four shards' registers now lie within 6 to 14 ps of the top's target, and the registers of both levels within 306.7 to 409.9 ps in the extracted flat session
 - the port-register fences after the tree: the ingress hold buffers, the port input buffers and the lock-up latches join their fences, and the capture fence grows to hold them, so that the channels keep only crossing-net repeaters after routing (build of commit 7638962, runs/capture_fence.rst)
+- three faults of the RTL after release 1.0 (long gaps between events, the MBIST_CTRL update edge, the fail bits across a core reset), each mended with a bench test that fails on the earlier RTL, and the shard laid out again and signed off on the mended RTL (runs/rtl_repairs.rst)
+- the shard's clock slew: a clock gate copy's group is split while its registers spread over more than 50 um (51.2 ps in sign-off, 93.2 ps before)
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- (not a pending row) a whole sign-off run of the top's build of commit 7638962: its routing check alone passes after the trunk round of commit 681aac2, which routes the trunk itself around the nets within 72 nm of it (13 M5 markers in the build of f194b60, one in that of 151f76f, two after a round that routed the neighbours again; runs/trunk_spacing.rst, runs/capture_fence.rst); its other checks, its project checks and the channel item on its final database have not been run
-- the clock skew through the hierarchy: 137.8 ps against 100 ps in the build of commit f194b60 (188.7 ps before, 205.1 ps in release 1.0), on the pair from a shard register to the clock pin of a top clock gate copy, which keeps the tree builder's levels below it (one ICG of about 30 ps and one buffer level of about 58 ps at SS above its 16 registers); trials that let the top's gates drive their registers gained 3 and 13.5 ps on estimated parasitics (runs/clock_leaves.rst)
-- the channels after routing in the builds that reached sign-off (f194b60, 151f76f): 212 hold buffers and 27 repair buffers of other nets in the west channel's mouth and a lock-up latch in each channel; the build of commit 7638962 passes at global route and after its first ECO
+- (not a pending row) the top laid out on the mended RTL: its slew and trunk rounds, the final stage, its sign-off run and the project's checks at the top (flat timing, clock tree through the hierarchy, scan shift, targets, IR through the levels) had not ended when this was written (runs/rtl_repairs.rst)
+- the clock skew through the hierarchy: 137.8 ps against 100 ps on the RTL before the repairs (build of commit f194b60; 188.7 ps before, 205.1 ps in release 1.0), on the pair from a shard register to the clock pin of a top clock gate copy, which keeps the tree builder's levels below it (one ICG of about 30 ps and one buffer level of about 58 ps at SS above its 16 registers); trials that let the top's gates drive their registers gained 3 and 13.5 ps on estimated parasitics (runs/clock_leaves.rst)
+- the channels: at the top's global route of the mended RTL, a dummy load of the tree builder in the west channel and a tree buffer of a clock gate copy in the east channel, besides the crossing-net repeaters
 
 Not done:
 
-- `make signoff` from a clean checkout has not been run on the flow since commit f194b60; the shard's databases and sign-off run come from the build of commit 5250955, and the top's from its clock tree stage on, in build folders whose stages are stamped by the content of their inputs.
-- An incremental route of the top takes an hour or more (78 and 60 minutes for the two ECO rounds at eight threads, 89 minutes for the first at six), and its second pass barely lowers the markers before the third clears most of them.
+- `make signoff` from a clean checkout has not been run on this flow. The layout of the mended RTL ran every stage in one build folder that started empty, at the layout inputs of commit 9f0db3c, with the shard at twelve threads from its tree stage (eight before) and the top at twelve; stages are stamped by the content of their inputs.
+- An incremental route of the top takes about an hour at eight threads (78 and 60 minutes for the two ECO rounds of the build of 151f76f), and its second pass barely lowers the markers before the third clears most of them.
 - The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
 - DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
