@@ -116,4 +116,36 @@ Top layout
 - Detailed route: no markers, 48 minutes; setup +2.3 ps at SS and hold -1.3 ps at FF on its extraction.
 - First ECO: 73 new or resized cells (58 hold buffers), 2,231 nets routed again, three from the pin-cut search; markers 5,276, 2,049, then 3, 3 and 0 over the router's passes, about 55 minutes; after it setup +20.4 ps at SS, hold +14.6 ps at FF.
 - Flavour round: no cell changed flavour; setup +22.2 ps, hold +14.6 ps.
-- Slew round: 124 pins within 10% of the slew limit, 15 buffers in 8 nets (16 new or resized cells), 598 nets routed again, one from the pin-cut search; markers 2,153 and 1,207 over its first two passes when this part of the record was written.
+- Slew round: 124 pins within 10% of the slew limit, 15 buffers in 8 nets (16 new or resized cells), 598 nets routed again, one from the pin-cut search; markers 2,153, 1,207, 3, 1, 1 and 0 over the router's passes, about 38 minutes; after it setup +21.6 ps at SS, hold +14.9 ps at FF.
+- Floorplan check on the slew round's database: the same 8 of 10 items, with the same two tree cells in the channels; west 407 repeated nets (worst slew 123.1 ps), east 588 (246.8 ps).
+- Trunk round: five nets within 72 nm of the trunk (``_05664_``, ``_06413_``, ``_12572_``, ``_12746_``, ``net6412``); the trunk was routed again around them, with one net whose wire was cut inside its own pin: markers 959 over the first three passes, then 0, about 36 minutes, without DRT-1231; after it setup +21.7 ps at SS, hold +14.7 ps at FF. Its own search afterwards found four nets within 72 nm (``_12563_``, ``_12746_``, ``net6412`` and the trunk's root net ``clk_root``).
+- Final stage (``6_final_timing*.txt``): func setup +45.5 ps at SS and hold +14.7 ps at FF, shift setup +463.9 ps at SS, mbist as func. The whole top build took 210 minutes at twelve threads.
+
+.. image:: routing_top_repairs.png
+
+Sign-off of the top (``signoff run signoff/orchid_top.toml -j 13 --record``, folder build/signoff/orchid_top)::
+
+    PASS  slack        63 of 63 items passed, 334 s
+    PASS  clocks       24 of 24 items passed, 430 s
+    PASS  routing      6 of 6 items passed, 580 s
+    PASS  drc          3 of 3 items passed, 1088 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS orchid_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================== ==================================
+Figure                     Top, mended RTL
+========================== ==================================
+Setup at SS (func)         +45.9 ps
+Hold at FF, TT (func)      +14.7 ps, +25.7 ps
+Shift setup at SS          +463.9 ps
+Clock slew (worst)         33.1 ps
+Clock skew, latency        72.3 ps, 355.1 ps (top's own registers)
+Static IR drop             9.80 mV (1.56%)
+Power, virus workload      124.03 mW with the four copies
+Cells after synthesis      16,894 in sign-off's count
+Router and deck markers    0 and 0
+========================== ==================================
+
+The routing check found no marker beside the trunk, although the trunk round's own search had found four nets within 72 nm after its route; that search counts corners and line ends, which the spacing table may not.
+The scan shift check (``python3 checks/scan_shift.py orchid_top``) passes all 20 chains: 1,444 to 1,458 flops in chains 0 to 3, 17,113 scan flops and 104 lock-up latches in all.
+The floorplan check on the trunk round's database (the last before fill) fails the same two items as at global route, with the same two tree cells in the channels.
