@@ -139,7 +139,7 @@ Setup at SS (func)         +45.9 ps
 Hold at FF, TT (func)      +14.7 ps, +25.7 ps
 Shift setup at SS          +463.9 ps
 Clock slew (worst)         33.1 ps
-Clock skew, latency        72.3 ps, 355.1 ps (top's own registers)
+Clock skew, latency        72.3 ps, 355.1 ps (sign-off's clocks figures)
 Static IR drop             9.80 mV (1.56%)
 Power, virus workload      124.03 mW with the four copies
 Cells after synthesis      16,894 in sign-off's count
@@ -149,3 +149,15 @@ Router and deck markers    0 and 0
 The routing check found no marker beside the trunk, although the trunk round's own search had found four nets within 72 nm after its route; that search counts corners and line ends, which the spacing table may not.
 The scan shift check (``python3 checks/scan_shift.py orchid_top``) passes all 20 chains: 1,444 to 1,458 flops in chains 0 to 3, 17,113 scan flops and 104 lock-up latches in all.
 The floorplan check on the trunk round's database (the last before fill) fails the same two items as at global route, with the same two tree cells in the channels.
+
+Project checks on the sign-off runs of both levels:
+
+- ``python3 checks/flat_timing.py``: setup +35.4 ps at SS and hold +14.7 ps at FF in func and mbist, shift +690.4 ps; no failing endpoint.
+- ``python3 checks/clock_tree.py``: insertion 423.2 ps (limit 595 ps), skew 147.6 ps (limit 100 ps, missed), on the pair ``u_event_pipe.stage4_tick_q`` to the clock pin of ``g_lane[1].u_cmd_queue.u_output_gate.cell_copy7``; registers of the top 303.6 to 423.2 ps, of the shards 307.7 to 406.9 ps, SRAM clocks 303.8 to 394.0 ps.
+- ``openroad -python -exit -no_splash checks/targets.py``: shard utilization 53.4%, SLVT 23.0% in the shard, 7.9% at the top and 20.4% over the chip's 127,166 cells, channels 7.97 um.
+- ``python3 checks/ir_levels.py``: 14.50 mV on VDD (``u_shard0``) and 15.58 mV on VSS (``u_shard3``) at 1.25 times virus power, limit 18.9 mV.
+- ``python3 checks/ir_map.py`` on both runs: SRAM power 3.018 mW and 5.023 mW at least; top hot spots 9.80 mV on VDD and 9.43 mV on VSS.
+- ``python3 checks/virus.py``: 1,000 cycles for 1,000 events, 124.03 mW (top 12.81 mW and four shards of 27.81 mW), an estimate since the SRAM power rests on the typical-only views.
+
+The clock skew is the one miss; its pair now starts at the tick register that the long-gap mend feeds, and ends, as before, at a top clock gate copy that keeps the tree builder's levels below it.
+`make signoff` from a clean checkout was not run; these runs were made by hand on the same build folder.

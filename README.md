@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of commit f194b60: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_leaves.png)
 
-**Status: the mended RTL is laid out again; the shard is signed off, the top is not yet.** Release 1.0 (commit 9b47fbb, runs/release_1_0.rst) was signed off at both levels, but three faults of its RTL were found after it: old volumes survived a legal gap of nearly 2^32 us between events, the MBIST_CTRL run bit waited for the rising edge of `tck` that leaves Update-DR, and a core reset cleared the memory test's fail bits while the test access port still saw done. Each is mended at its cause and has a bench test that fails on the old RTL (runs/rtl_repairs.rst), so the layout of release 1.0 no longer matches the RTL and is not the current state. Both levels were laid out again from synthesis in an empty build folder. The shard (layout inputs of commit 9f0db3c) ends SIGNOFF PASS with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps. The top was laid out on the same build at twelve threads: its detailed route ended with no markers, its first ECO left setup +20.4 ps at SS and hold +14.6 ps at FF with no markers, and its slew and trunk rounds were still running when this was written, so the top has not been signed off on the mended RTL and the top's figures in the table come from layouts of the earlier RTL. No ECO script or metal patch of the earlier layout is left outside the flow: every ECO stage of the flow ran again on the new layout.
+**Status: both levels of the mended RTL end in SIGNOFF PASS; the project's clock-skew and channel checks stay open.** Release 1.0 (commit 9b47fbb, runs/release_1_0.rst) was signed off at both levels, but three faults of its RTL were found after it: old volumes survived a legal gap of nearly 2^32 us between events, the MBIST_CTRL run bit waited for the rising edge of `tck` that leaves Update-DR, and a core reset cleared the memory test's fail bits while the test access port still saw done. Each is mended at its cause and has a bench test that fails on the old RTL (runs/rtl_repairs.rst), so the layout of release 1.0 no longer matches the RTL. Both levels were laid out again from synthesis in one build folder that started empty, at the layout inputs of commit 9f0db3c, and sign-off passes at both: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on these runs except the clock skew through the hierarchy and the channel item of the floorplan check, which stay on the pending list with their causes, so the design is not signed off as the requirements define it, and `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch of the earlier layout is left outside the flow: every ECO stage of the flow ran again on the new layout.
 
 **Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), and splits a shard clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst). The table below gives the latest figure of each target with the build that made it.
 
@@ -15,38 +15,38 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ## Targets and results
 
-Each row gives the latest figure of its target, with the run and commit that made it. "Release run" is `make signoff` in a clean checkout of commit 9b47fbb, which runs sign-off at both levels and then the project's checks (runs/release_1_0.rst). A figure marked "on the RTL before the repairs" comes from a layout of the RTL before commit 94ee9bc, whose top has not been signed off on the mended RTL yet. Earlier figures are in runs/index.rst and the run records.
+Each row gives the latest figure of its target, with the run and commit that made it. Every row comes from the builds and sign-off runs of the mended RTL (layout inputs of commit 9f0db3c, runs/rtl_repairs.rst). Earlier figures are in runs/index.rst and the run records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +30.8 ps; top +40.6 ps on the RTL before the repairs | sign-off's slack check: shard run of the build of 9f0db3c; top run of the build of 151f76f | 9f0db3c; 151f76f |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF; top +14.0 ps at FF on the RTL before the repairs | same | 9f0db3c; 151f76f |
-| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,145 ps at SS; top +446.4 ps at SS on the RTL before the repairs | same | 9f0db3c; f194b60 |
+| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +30.8 ps; top +45.9 ps | sign-off's slack check of each level's build | 9f0db3c |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF; top +14.7 ps at FF, +25.7 ps at TT | same | 9f0db3c |
+| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,145 ps at SS; top +463.9 ps at SS | same | 9f0db3c |
 | Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9f0db3c |
 | Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9f0db3c |
 | Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | 9f0db3c |
 | Alert latency | 18 edges | 18 | same | 9f0db3c |
-| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820 in sign-off's count; top 16,900 in synthesis's | sign-off's size check; `make synth` | 9f0db3c |
+| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,894 own cells | sign-off's size check | 9f0db3c |
 | Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | 9f0db3c |
-| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | `flow/check_floorplan.py` at global route | 9f0db3c |
-| Shard utilization | 52% (50 to 54%) | 53.4% in sign-off's count | sign-off's placement check | 9f0db3c |
-| SLVT share | at most 35% | shard 25.8%, top 7.5%, whole chip 22.7% on the RTL before the repairs | `checks/targets.py` in the release run | 9b47fbb |
-| Channels between shards | at most 10 um, for wires | 7.97 um; at global route 296 cells in the west channel and 180 in the east, all repeaters of crossing nets but a dummy load of the tree builder in the west and a tree buffer of a clock gate copy in the east (worst slew 306.5 ps) | `flow/check_floorplan.py` on the top's global-route database | 9f0db3c |
-| Hold buffers | (a third of the top's own cells in the first pass) | shard 575 at the clock tree, 153 at global route and 14 in the ECO, with 14 lock-up latches; top 1,222 at the clock tree and 38 at global route, with 48 lock-up latches | the flow's logs (runs/rtl_repairs.rst) | 9f0db3c |
-| Clock skew through the hierarchy | 100 ps at SS | 137.8 ps, missed, on the RTL before the repairs, on a shard register into the gating check of a top clock gate copy whose clock pin stands the tree builder's levels above its registers (runs/clock_leaves.rst) | `checks/clock_tree.py` on the sign-off runs of the build of f194b60 | f194b60 |
-| Clock insertion delay through the hierarchy | 595 ps at SS | 409.9 ps, met, on the RTL before the repairs | same | f194b60 |
+| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | 9f0db3c |
+| Shard utilization | 52% (50 to 54%) | 53.4% in sign-off's count | `checks/targets.py` | 9f0db3c |
+| SLVT share | at most 35% | shard 23.0%, top 7.9%, whole chip 20.4% (127,166 cells) | `checks/targets.py` | 9f0db3c |
+| Channels between shards | at most 10 um, for wires | 7.97 um; on the trunk round's database 2 cells of 478 are not repeaters of crossing nets: a dummy load of the tree builder in the west channel and a tree buffer below a clock gate copy in the east channel (worst repeated slew 246.8 ps) | `flow/check_floorplan.py` on the top's global-route and trunk-round databases | 9f0db3c |
+| Hold buffers | (a third of the top's own cells in the first pass) | shard 575 at the clock tree, 153 at global route and 14 in the ECO, with 14 lock-up latches; top 1,222, 38 and 58, with 48 lock-up latches (7,474 in the first pass) | the flow's logs (runs/rtl_repairs.rst) | 9f0db3c |
+| Clock skew through the hierarchy | 100 ps at SS | 147.6 ps, missed, on the pair from the event pipe's tick register `u_event_pipe.stage4_tick_q` to the clock pin of a top clock gate copy in a command queue, which stands the tree builder's levels above its registers; all registers of both levels lie within 303.6 to 423.2 ps (119.6 ps of spread without pessimism removal) | `checks/clock_tree.py` on the sign-off runs | 9f0db3c |
+| Clock insertion delay through the hierarchy | 595 ps at SS | 423.2 ps, met | same | 9f0db3c |
 | Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 242.4 ps mean latency, 42.2 ps skew | sign-off's clocks check of the shard | 9f0db3c |
-| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +38.7 ps at SS, hold +14.7 ps at FF, shift met, on the RTL before the repairs | `checks/flat_timing.py` on the sign-off runs of the build of f194b60 | f194b60 |
+| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +35.4 ps at SS, hold +14.7 ps at FF, shift +690.4 ps at SS, every mode met | `checks/flat_timing.py` on the sign-off runs | 9f0db3c |
 | Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 3.03 mV (0.48%) at 27.81 mW | sign-off's ir check of the shard | 9f0db3c |
-| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.84 mV (1.56%) on the RTL before the repairs | sign-off's ir check of the top (runs/top_grid.rst, runs/clock_leaves.rst) | f194b60 |
-| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.83 mV on VDD (u_shard0), 15.17 mV on VSS (u_shard3) on the RTL before the repairs | `checks/ir_levels.py` on the sign-off runs of the build of f194b60 | f194b60 |
-| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 to 3.022 mW and 5.023 to 5.025 mW on the RTL before the repairs | `checks/ir_map.py` in the release run | 9b47fbb |
-| Timing after the last grid change | setup and hold met | neither grid changed since release 1.0; met at the shard (+30.8 ps, +14.7 ps) | sign-off's slack check | 9f0db3c |
-| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | shard passes, clock slew 51.2 ps (93.2 ps in the first build of the mended RTL, runs/rtl_repairs.rst); top clock slew 23.8 ps on the RTL before the repairs | sign-off's electrical and clocks checks | 9f0db3c; 151f76f |
-| Scan chains | at most 1,500 flops | shard 649 to 671 flops, 14 lock-up latches, all 4 shifting; top 1,446 to 1,458 and 695 to 720 through each shard, all 20 shifting, on the RTL before the repairs | `checks/scan_shift.py` at both levels | 9f0db3c; f194b60 |
-| DRC and LVS | no class of error beyond a stock block's | shard passes (DRC on 39 of 192 windows); top not yet run on the mended RTL | sign-off's drc, lvs and routing checks | 9f0db3c |
-| Power under the virus workload | (estimate) | shard 27.81 mW; top 124.44 mW with the four copies on the RTL before the repairs | sign-off's power check | 9f0db3c; 151f76f |
-| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks); top not yet run on the mended RTL | sign-off run of the shard's build | 9f0db3c |
+| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.80 mV (1.56%) | sign-off's ir check of the top | 9f0db3c |
+| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.50 mV on VDD (u_shard0), 15.58 mV on VSS (u_shard3) | `checks/ir_levels.py` on the sign-off runs | 9f0db3c |
+| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 mW and 5.023 mW at least | `checks/ir_map.py` on both sign-off runs | 9f0db3c |
+| Timing after the last grid change | setup and hold met | neither grid changed since release 1.0; met at both levels (rows above) | sign-off's slack check | 9f0db3c |
+| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; clock slew 51.2 ps in the shard (93.2 ps in the first build of the mended RTL, runs/rtl_repairs.rst), 33.1 ps at the top | sign-off's electrical and clocks checks | 9f0db3c |
+| Scan chains | at most 1,500 flops | shard 649 to 671 flops, 14 lock-up latches; top 1,444 to 1,458 in chains 0 to 3, 104 lock-up latches in all; all 20 chains shifting | `checks/scan_shift.py` at both levels | 9f0db3c |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass (the deck on 39 of the shard's 192 windows and 214 of the top's 1,066, as sign-off draws them); no routing marker | sign-off's drc, lvs and routing checks | 9f0db3c |
+| Power under the virus workload | (estimate) | shard 27.81 mW; top 124.03 mW with the four copies (top 12.81 mW) | sign-off's power check; `checks/virus.py` | 9f0db3c |
+| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | sign-off runs of the builds of the mended RTL | 9f0db3c |
 
 ## Building
 
@@ -99,17 +99,17 @@ Closed:
 - the delay chain at a shard's clock pin keeps a buffer only where it brings the shard nearer the target: all four shards' registers now lie within 6 to 14 ps of the top's target, and the registers of both levels within 306.7 to 409.9 ps in the extracted flat session
 - the port-register fences after the tree: the ingress hold buffers, the port input buffers and the lock-up latches join their fences, and the capture fence grows to hold them, so that the channels keep only crossing-net repeaters after routing (build of commit 7638962, runs/capture_fence.rst)
 - three faults of the RTL after release 1.0 (long gaps between events, the MBIST_CTRL update edge, the fail bits across a core reset), each mended with a bench test that fails on the earlier RTL, and the shard laid out again and signed off on the mended RTL (runs/rtl_repairs.rst)
+- the top laid out again on the mended RTL and signed off (SIGNOFF PASS, runs/rtl_repairs.rst), with the trunk round routing clean and no routing marker beside the trunk
 - the shard's clock slew: a clock gate copy's group is split while its registers spread over more than 50 um (51.2 ps in sign-off, 93.2 ps before)
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- (not a pending row) the top laid out on the mended RTL: its slew and trunk rounds, the final stage, its sign-off run and the project's checks at the top (flat timing, clock tree through the hierarchy, scan shift, targets, IR through the levels) had not ended when this was written (runs/rtl_repairs.rst)
-- the clock skew through the hierarchy: 137.8 ps against 100 ps on the RTL before the repairs (build of commit f194b60; 188.7 ps before, 205.1 ps in release 1.0), on the pair from a shard register to the clock pin of a top clock gate copy, which keeps the tree builder's levels below it (one ICG of about 30 ps and one buffer level of about 58 ps at SS above its 16 registers); trials that let the top's gates drive their registers gained 3 and 13.5 ps on estimated parasitics (runs/clock_leaves.rst)
-- the channels: at the top's global route of the mended RTL, a dummy load of the tree builder in the west channel and a tree buffer of a clock gate copy in the east channel, besides the crossing-net repeaters
+- the clock skew through the hierarchy: 147.6 ps against 100 ps in the build of the mended RTL (137.8 ps in the build of commit f194b60, 205.1 ps in release 1.0), now on the pair from the event pipe's tick register to the clock pin of a top clock gate copy in a command queue; as before the late end is a register and the early end a gate copy that keeps the tree builder's levels below it (one ICG of about 30 ps and one buffer level of about 58 ps at SS); trials that let the top's gates drive their registers gained 3 and 13.5 ps on estimated parasitics (runs/clock_leaves.rst)
+- the channels: in the top's build of the mended RTL, a dummy load of the tree builder in the west channel and a tree buffer below a clock gate copy in the east channel, besides the crossing-net repeaters, from global route to the last database before fill; the tree stage places them after the placement stage has cleared the channels
 
 Not done:
 
 - `make signoff` from a clean checkout has not been run on this flow. The layout of the mended RTL ran every stage in one build folder that started empty, at the layout inputs of commit 9f0db3c, with the shard at twelve threads from its tree stage (eight before) and the top at twelve; stages are stamped by the content of their inputs.
-- An incremental route of the top takes about an hour at eight threads (78 and 60 minutes for the two ECO rounds of the build of 151f76f), and its second pass barely lowers the markers before the third clears most of them.
+- An incremental route of the top takes 36 to 55 minutes at twelve threads (build of the mended RTL, runs/rtl_repairs.rst), and its second pass barely lowers the markers before the third clears most of them. The whole top build took 210 minutes.
 - The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
 - DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
