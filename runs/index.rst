@@ -97,7 +97,21 @@ orchid_top   route +3.6   0      -0.5  0      0        --     --           Captu
 orchid_top   eco   +14.7  0      14.5  0      --       --     55           Capture fence, build 7638962
 orchid_top   eco   +18.2  0      11.8  --     --       --     --           Capture fence, build 7638962
 orchid_top   eco   +13.7  0      14.5  0      --       --     --           Capture fence, build 7638962
+orchid_shard final +28.3  0      14.7  0      --       --     --           RTL repairs, build 94ee9bc
+orchid_shard cts   +21.3  0      15.0  --     --       --     575          RTL repairs, build 9f0db3c
+orchid_shard grt   -5.3   -9.6   15.2  --     0        --     153          RTL repairs, build 9f0db3c
+orchid_shard route -6.9   -12.8  13.0  0      --       --     --           RTL repairs, build 9f0db3c
+orchid_shard final +30.8  0      14.7  0      --       9,015  14           RTL repairs, build 9f0db3c
+orchid_top   cts   -53.2  -194.0 13.0  --     --       --     1,222        RTL repairs, build 9f0db3c
+orchid_top   grt   +20.1  0      15.1  --     0        --     38           RTL repairs, build 9f0db3c
+orchid_top   route +2.3   0      -1.3  0      --       --     --           RTL repairs, build 9f0db3c
+orchid_top   eco   +20.4  0      14.6  0      --       --     58           RTL repairs, build 9f0db3c
+orchid_top   eco   +21.6  0      14.9  0      --       --     --           RTL repairs, build 9f0db3c
+orchid_top   eco   +21.7  0      14.7  0      --       --     --           RTL repairs, build 9f0db3c
+orchid_top   final +45.9  0      14.7  0      --       --     --           RTL repairs, build 9f0db3c
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
+
+The rows of builds 94ee9bc and 9f0db3c come from ``make final`` at each level from an empty build folder on the mended RTL (run record 'RTL repairs after layout: long gaps, the update edge and the fail bits'). The shard's first build ran at eight threads and failed sign-off's clock slew alone; its row is that sign-off run. The second shard build ran from its tree stage at twelve threads, and the top at twelve on its views. The final rows are the sign-off runs, the shard's area its cells (3,396.7 um2) and macros; the top's three ``eco`` rows are the first ECO, the slew round and the trunk round.
 
 From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 
