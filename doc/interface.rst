@@ -124,8 +124,8 @@ one key                                                     ``hotkey_kevent_cycl
 =========================================================== ======================== =======================
 
 Without contention, an alert is first sampled on ``alert_valid`` at most 18 rising edges of ``clk`` after the edge that accepted its event.
-A time tick and the sweeps that it owes are contention. Each owed sweep delays the events behind it by two cycles, so the first event of a new time step on an idle block is first sampled at edge 20. The first event after a gap of 512 steps or more waits behind 512 sweeps.
 The built shard takes all 18 (17 with ``DECAY_MULS = 4``).
+A time tick and the sweeps that it owes are contention. Each owed sweep delays the events behind it by two cycles, and an event on the swept entry by the spacing of operations on one index, so the first event of a new time step on an idle block is first sampled at edge 20, or at edge 24 when the sweep is on its own entry. The first event after a gap of 512 steps or more waits behind 512 sweeps.
 
 Configuration registers
 -----------------------

@@ -157,8 +157,9 @@ module top_event_pipe (
   // time step of the last timestamped event
   // The step is tracked where events enter stage 4, which sees them in
   // stream order, so a tick can leave ahead of its event from stage 4.
-  // Timestamps never decrease, so a lower offset in the same step means a
-  // gap of nearly 2^32 us, and its tick is flagged for the shards to clear.
+  // The true gap between timestamped events is below 2^32 us, so a lower
+  // offset in the same step can only follow a gap of nearly 2^32 us, and its
+  // tick is flagged for the shards to clear.
   assign stage3_new_step = stage3_step != last_step_q;
   assign stage3_earlier = stage3_offset < last_offset_q;
   assign stage3_tick = stage3_timed && (!step_seen_q || stage3_new_step || stage3_earlier);
