@@ -43,6 +43,11 @@ orchid_top_layouts := build/orchid_shard/6_final.gds
 orchid_shard_cts_files := flow/scan_order.tcl flow/fence_buffers.tcl
 orchid_top_cts_files := flow/clock_trunk_orchid_top.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/fence_buffers.tcl
 
+# Scripts that a level's clock tree stage runs on its database after
+# flow/cts.tcl: the top's clears its channels of the tree's cells again.
+orchid_shard_tree_files :=
+orchid_top_tree_files := flow/tree_channels_orchid_top.py
+
 # Scripts that a level's scan and global placement stages run on their own
 # database after the stage's own script. The top's fences are made after the
 # scan swap, which creates every scan flop anew and outside any group, and take
@@ -257,10 +262,13 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb flow/image.tcl flow/image.py
 
 # CLOCK TREE AND ROUTING
 build/$(1)/6_1_cts.stamp: build/$(1)/5_place.odb FORCE
-	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/cts.tcl flow/clone_gates.tcl $$($(1)_cts_files)
+	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/cts.tcl flow/clone_gates.tcl $$($(1)_cts_files) \
+	  $$(if $$($(1)_tree_files),$$($(1)_tree_files) flow/stage.py flow/channel_cells.py)
 
 build/$(1)/6_1_cts.odb: build/$(1)/6_1_cts.stamp
 	$$(call run,build/$(1)/6_1_cts.log,$$($(1)_env) $$(OPENROAD) flow/cts.tcl)
+	$$(foreach script,$$($(1)_tree_files),$$(call run,build/$(1)/6_1_$$(basename $$(notdir $$(script))).log,\
+	  $$($(1)_env) $$(OPENROAD_PYTHON) $$(script));)
 
 build/$(1)/6_2_grt.stamp: build/$(1)/6_1_cts.odb FORCE
 	@flow/stamp.sh $$@ $$< $$($(1)_common) flow/corners.tcl flow/global_route.tcl

@@ -95,12 +95,6 @@ puts [format "clock trunk: root at %.1f %.1f um, %d shard branches" \
   [expr {$root_y / double([$block getDbUnitsPerMicron])}] $index]
 
 # GATE TREES
-# The top keeps the tree builder's buffers under its clock gate copies. With
-# each copy driving its registers itself, the balance step put chains of delay
-# buffers in front of the copies, which are faster at FF than the register
-# tree is: the gated registers, among them the one at the mean arrival that
-# the port budgets count from, came 69 ps before the ingress capture registers
-# at FF (48 ps with the levels), and the hold buffers on the ingress inputs
-# then cost 68 ps of setup at SS (trial of the tree stage on the placement of
-# build d899227). Without the group size, flow/cts.tcl leaves the trees as built.
-unset gate_group_size
+# The gate copies drive their registers themselves, as the shard's do
+# (gate_tree_cell in flow/orchid_top.tcl): flow/cts.tcl takes the tree
+# builder's buffers from under them once this script returns.

@@ -82,9 +82,20 @@ set scan_chain_margin 50
 set scan_order_script flow/scan_order.tcl
 
 # Clock gates are copied for each group of at most this many of their
-# registers. The copies keep the tree builder's levels below them
-# (flow/clock_trunk_orchid_top.tcl).
+# registers, each copy driving its registers without a tree of its own. With
+# the tree builder's two levels kept below each copy, its clock pin stood 85 to
+# 114 ps before its registers, and the registers that launch its enable saw
+# that as skew: 147.6 ps through the hierarchy in the build of the layout
+# inputs of commit 9f0db3c, on the gating check of a command-queue copy. The
+# same placement with the copies driving their registers read 105.4 ps on the
+# worst gating check at the tree stage, against 136.2 ps (run record 'Gate
+# copies without trees at the top').
 set gate_group_size 16
+# A group is also split while its registers' box is wider plus higher than
+# this many um, as in the shard.
+set gate_group_span 50
+# The flavour of a gate that drives its registers without a tree below it.
+set gate_tree_cell ICGx3_ASAP7_75t_R
 
 # PLACEMENT
 set signal_layers {M2 M7}
