@@ -172,6 +172,7 @@ skid          ``u_egress`` skid buffer and its ready register       16       632
 - Global placement charges every placement blockage to the area of each group's own region and then diverges (GPL-0302, GPL-0305) on fences this small. The fence cells are therefore placed by flow/regions_orchid_top.py after the scan swap and stay fixed through global placement, under a soft blockage of their own. flow/fences_orchid_top.py then joins each group to its region, frees the cells and removes the fence's blockage.
 - Global placement treats a soft blockage as a density target and leaves a few cells in it and over the shards' edges, from where the legalizer would move them into the channel rows. flow/fences_orchid_top.py moves these to the column side of their channel or shard (230 cells).
 - The placement stage's repair and legalization still left netlist cells in the channels and outside the column (13 cells at the placement of commit 547f73b, five netlist cells outside the column at that of commit d899227, among them the shards' reset register). flow/channels_orchid_top.tcl, run after the placement stage's own script, moves every netlist cell in a channel, every inserted cell there that is no buffer, and every unfenced netlist cell outside the column just inside the column, legalizes, takes away the buffers in a channel that served a moved cell's old place, and repairs those nets for slew and load. At the placement of commit ac4227a it moved five cells and removed eight buffers, and the floorplan check then found only crossing-net repeaters in both channels.
+- The clock tree stage places its buffers, dummy loads and repair buffers after that. flow/tree_channels_orchid_top.py, run after the tree stage's own script, reads each cell in a channel as the floorplan check does (flow/channel_cells.py): a dummy load there goes, and every other cell that repeats no crossing net moves just inside the column and is legalized, in up to three rounds; a cell left in a channel stops the stage. In the build of the layout inputs of commit 9f0db3c, which lacked it, a dummy load in the west channel and the first tree buffer below a clock gate copy of the alert merge in the east channel failed the floorplan check from global route on.
 
 Ports
 ~~~~~
