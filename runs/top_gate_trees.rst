@@ -66,3 +66,23 @@ The tree stage ran on a copy of the top's placement in a work tree of its own (f
 - The probe read 136.2 ps on the old flow's tree stage where the routed build read 147.6 ps, so the estimate stood about 11 ps below the routed figure on this pair.
 - The setup misses after the tree's repairs are, in both, the ingress capture inputs, led by ``evt_data[56]`` to ``evt_data[59]``, whose paths carry six hold buffers each; with bare copies the register nearest the mean arrival, from which the port budgets count, is a gated register 13 ps later, and 17 endpoints miss instead of 5. Global-route repair closed both.
 - The channel step on the trial removed one dummy load (``clkload4``, west channel) and moved one cell, the merge gate's copy ``u_alert_merge.u_merge_gate.cell_copy3``, from the channel's edge 3.06 um into the column.
+
+Top build of the layout inputs of commit 3ec173c
+------------------------------------------------
+
+``make final LEVEL=orchid_top THREADS=12`` in the build folder of the mended RTL. The changed top configuration reran the stages from the floorplan; the placement came out byte for byte that of the build of commit 9f0db3c (``cmp`` of the two ``5_place.odb``), and the tree and global-route stages gave the trial's figures exactly.
+The shard's layout is that of the layout inputs of commit 9f0db3c, which no later commit changes; its sign-off ran again at commit 3ec173c (``signoff run signoff/orchid_shard.toml -j 3 --record``) and ended in SIGNOFF PASS with the same figures (setup +30.8 ps at SS, hold +14.7 ps at FF, 28 checks passed).
+
+- Tree stage: 351 copies, 410 gates driving their registers, 266 delay buffers, 990 hold buffers; registers and SRAMs 407.7 to 444.7 ps at SS (estimated); after repair setup -105.8 ps at SS, hold +15.0 ps at FF. The channel step removed the dummy load ``clkload4`` (west channel, on ``clknet_3_0_0_clk_regs``) and moved ``u_alert_merge.u_merge_gate.cell_copy3`` 3.06 um into the column.
+- Global route: no overflow; setup -73.5 ps before repair and +22.0 ps after it, hold +15.0 ps at FF, 51 hold buffers.
+- Floorplan check (``flow/check_floorplan.py``) on the global-route database: 10 of 10 items, both channels holding only crossing-net repeaters (west 23 clock and 272 repair buffers, east 19 and 162).
+- Detailed route: 2 hours 10 minutes at twelve threads, 49 iterations; it ended with three markers, ``Rect Only`` on M5 of the trunk net ``clk_trunk`` near (186.14, 147.06) um, which its stubborn-tile passes did not clear. On its extraction, setup -6.7 ps at SS and hold +5.3 ps at FF.
+- First ECO (``6_4_eco``): 96 hold buffers and 43 cells resized; its incremental route went from 20,308 markers through 14,577, 14,504, 136, 5 and 2 to 0, without DRT-1231 (the stage took 86 minutes), the trunk's markers included; after it setup +18.3 ps at SS, hold +14.2 ps at FF. The floorplan check on its database passes 10 of 10 items, with the same channel contents as at global route.
+- The probe on the first ECO's database and extraction (top alone): worst gating check 104.7 ps, at ``u_ingress.g_row[4].u_row_gate.cell_copy6``; the top's registers 367.4 to 415.8 ps late. Before it, on the route stage's extraction, 104.3 ps on the same gate.
+- A flat session of ``checks/flat_timing.tcl`` at SS in func, with the top's netlist written from the first ECO's database by ``checks/export.tcl``, that database's own extraction, and the shard's sign-off netlist and SS extraction, read a skew of 113.2 ps through the hierarchy (148.20 ps of setup skew less the 35 ps of uncertainty, 15.58 ps of pessimism removed) on the pair ``u_ingress.write_pointer_q[0]`` (408.9 ps) to the clock pin of ``u_ingress.g_row[4].u_row_gate.cell_copy6`` (280.1 ps, early); the registers of the top at 321.2 to 415.8 ps and of the shards at 320.6 to 420.9 ps; setup +35.4 ps and hold +21.8 ps at SS in that session. This is not the project's check, which runs on both sign-off runs.
+
+The routed top after its first ECO round (``flow/image.py`` on that database's DEF):
+
+.. image:: routing_top_gate_trees.png
+
+Not run on this build yet: the slew and trunk rounds, the final stage, sign-off of the top, and the project's checks on the sign-off runs (``checks/flat_timing.py``, ``checks/clock_tree.py`` and the rest). Until they pass, the top that is signed off is that of the layout inputs of commit 9f0db3c, with its two misses.

@@ -5,13 +5,13 @@ It takes one 128-bit order-book event per cycle on a valid/ready stream, keeps t
 The top level, `orchid_top`, parses and weights events, hashes keys to four hardened copies of the shard partition, `orchid_shard`, and merges their alerts.
 Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRAMs, so the design has 26 SRAM macros in all.
 
-![Routed top level of the build of commit f194b60: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_leaves.png)
+![Routed top level of the build of the layout inputs of commit 9f0db3c, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_repairs.png)
 
-**Status: both levels of the mended RTL end in SIGNOFF PASS; the project's clock-skew and channel checks stay open.** Release 1.0 (commit 9b47fbb, runs/release_1_0.rst) was signed off at both levels, but three faults of its RTL were found after it: old volumes survived a legal gap of nearly 2^32 us between events, the MBIST_CTRL run bit waited for the rising edge of `tck` that leaves Update-DR, and a core reset cleared the memory test's fail bits while the test access port still saw done. Each is mended at its cause and has a bench test that fails on the old RTL (runs/rtl_repairs.rst), so the layout of release 1.0 no longer matches the RTL. Both levels were laid out again from synthesis in one build folder that started empty, at the layout inputs of commit 9f0db3c, and sign-off passes at both: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on these runs except the clock skew through the hierarchy and the channel item of the floorplan check, which stay on the pending list with their causes, so the design is not signed off as the requirements define it, and `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch of the earlier layout is left outside the flow: every ECO stage of the flow ran again on the new layout.
+**Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and is routed through its first ECO round with no marker (setup +18.3 ps at SS, hold +14.2 ps at FF); its slew and trunk rounds, final stage and sign-off have not run, and has not been signed off. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
 
-**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), and splits a shard clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst). The table below gives the latest figure of each target with the build that made it.
+**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), splits a clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst), and, at commit 3ec173c, lets the top's gate copies drive their registers without the tree builder's levels and clears the channels of the tree's cells after the tree stage (runs/top_gate_trees.rst). The table below gives the latest figure of each target with the build that made it.
 
-**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst).
+**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst). Commit 67169d7 corrected a comment of the event pipe; synthesis gives the same netlist at both levels.
 
 ## Targets and results
 
@@ -97,15 +97,15 @@ Closed:
 - the top's ECO routes without DRT-1231: in the build of commit f194b60 both incremental routes ran clean with the cut-pin search of commit 47dc776 (runs/drt1231.rst)
 - the top's clock slew: registers on upper tree nets get a leaf buffer of their own, and sign-off's clocks check passes at the top (24.3 ps, build of commit f194b60)
 - the delay chain at a shard's clock pin keeps a buffer only where it brings the shard nearer the target: all four shards' registers now lie within 6 to 14 ps of the top's target, and the registers of both levels within 306.7 to 409.9 ps in the extracted flat session
-- the port-register fences after the tree: the ingress hold buffers, the port input buffers and the lock-up latches join their fences, and the capture fence grows to hold them, so that the channels keep only crossing-net repeaters after routing (build of commit 7638962, runs/capture_fence.rst)
+- the port-register fences after the tree: the ingress hold buffers, the port input buffers and the lock-up latches join their fences, and the capture fence grows to hold them (runs/capture_fence.rst)
 - three faults of the RTL after release 1.0 (long gaps between events, the MBIST_CTRL update edge, the fail bits across a core reset), each mended with a bench test that fails on the earlier RTL, and the shard laid out again and signed off on the mended RTL (runs/rtl_repairs.rst)
 - the top laid out again on the mended RTL and signed off (SIGNOFF PASS, runs/rtl_repairs.rst), with the trunk round routing clean and no routing marker beside the trunk
 - the shard's clock slew: a clock gate copy's group is split while its registers spread over more than 50 um (51.2 ps in sign-off, 93.2 ps before)
 
 Open (each is in `signoff/pending` with its figure and cause):
 
-- the clock skew through the hierarchy: 147.6 ps against 100 ps in the build of the mended RTL (137.8 ps in the build of commit f194b60, 205.1 ps in release 1.0), now on the pair from the event pipe's tick register to the clock pin of a top clock gate copy in a command queue; as before the late end is a register and the early end a gate copy that keeps the tree builder's levels below it (one ICG of about 30 ps and one buffer level of about 58 ps at SS); trials that let the top's gates drive their registers gained 3 and 13.5 ps on estimated parasitics (runs/clock_leaves.rst)
-- the channels: in the top's build of the mended RTL, a dummy load of the tree builder in the west channel and a tree buffer below a clock gate copy in the east channel, besides the crossing-net repeaters, from global route to the last database before fill; the tree stage places them after the placement stage has cleared the channels
+- the clock skew through the hierarchy: 147.6 ps against 100 ps on the signed-off build, on the gating check of a top clock gate copy that kept the tree builder's two buffer levels below it. With the copies driving their registers (commit 3ec173c), the worst gating check of the top alone reads 104.7 ps on the first ECO's database and extraction, and a flat session on that database with the shard's sign-off extraction reads 113.2 ps through the hierarchy, on the gating check of an ingress row gate copy (runs/top_gate_trees.rst); the check through the hierarchy has not run on that build
+- the channels: on the signed-off build, a dummy load in the west channel and a tree buffer below a clock gate copy in the east channel, besides the crossing-net repeaters, from global route to the last database before fill. With the tree stage's channel step (commit 3ec173c) the floorplan check passes at global route and on the first ECO's database; the last database before fill of that build has not been made
 
 Not done:
 
