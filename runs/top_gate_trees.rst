@@ -81,8 +81,10 @@ The shard's layout is that of the layout inputs of commit 9f0db3c, which no late
 - The probe on the first ECO's database and extraction (top alone): worst gating check 104.7 ps, at ``u_ingress.g_row[4].u_row_gate.cell_copy6``; the top's registers 367.4 to 415.8 ps late. Before it, on the route stage's extraction, 104.3 ps on the same gate.
 - A flat session of ``checks/flat_timing.tcl`` at SS in func, with the top's netlist written from the first ECO's database by ``checks/export.tcl``, that database's own extraction, and the shard's sign-off netlist and SS extraction, read a skew of 113.2 ps through the hierarchy (148.20 ps of setup skew less the 35 ps of uncertainty, 15.58 ps of pessimism removed) on the pair ``u_ingress.write_pointer_q[0]`` (408.9 ps) to the clock pin of ``u_ingress.g_row[4].u_row_gate.cell_copy6`` (280.1 ps, early); the registers of the top at 321.2 to 415.8 ps and of the shards at 320.6 to 420.9 ps; setup +35.4 ps and hold +21.8 ps at SS in that session. This is not the project's check, which runs on both sign-off runs.
 
+- Slew round (``6_6_eco``, on the threshold-voltage round ``6_5_eco``, which changed no cell and left setup at +17.9 ps): 111 pins within 10% of the slew limit, 7 slew violations repaired with 13 buffers and one resize, 466 nets routed again; its incremental route stood at 16,501, 15,666 and 15,660 markers after its first three passes when this record was written, and it was stopped there unfinished.
+
 The routed top after its first ECO round (``flow/image.py`` on that database's DEF):
 
 .. image:: routing_top_gate_trees.png
 
-Not run on this build yet: the slew and trunk rounds, the final stage, sign-off of the top, and the project's checks on the sign-off runs (``checks/flat_timing.py``, ``checks/clock_tree.py`` and the rest). Until they pass, the top that is signed off is that of the layout inputs of commit 9f0db3c, with its two misses.
+Not run on this build yet: the end of the slew round, the trunk round, the final stage, sign-off of the top, and the project's checks on the sign-off runs (``checks/flat_timing.py``, ``checks/clock_tree.py`` and the rest). Until they pass, the top that is signed off is that of the layout inputs of commit 9f0db3c, with its two misses.

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of the layout inputs of commit 9f0db3c, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_repairs.png)
 
-**Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and is routed through its first ECO round with no marker (setup +18.3 ps at SS, hold +14.2 ps at FF); its slew and trunk rounds, final stage and sign-off have not run, and has not been signed off. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
+**Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and is routed through its first ECO round with no marker (setup +18.3 ps at SS, hold +14.2 ps at FF); its slew round was stopped unfinished, and its trunk round, final stage and sign-off have not run, and has not been signed off. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
 
 **Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), splits a clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst), and, at commit 3ec173c, lets the top's gate copies drive their registers without the tree builder's levels and clears the channels of the tree's cells after the tree stage (runs/top_gate_trees.rst). The table below gives the latest figure of each target with the build that made it.
 
