@@ -10,10 +10,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The last ECO round of each level, which the final stage takes. The top's
 # second round (6_5_eco) only swaps threshold voltages on the first round's
-# routed database, and the last (6_7_trunk) routes again the nets that came
-# too close to the clock trunk.
+# routed database, 6_7_trunk routes again the nets that came too close to the
+# clock trunk, and the last (6_8_ends) carries the trunk's wire ends out to
+# their vias' enclosures.
 ECO_LAST_orchid_shard := 6_4_eco
-ECO_LAST_orchid_top := 6_7_trunk
+ECO_LAST_orchid_top := 6_8_ends
 
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.
@@ -360,6 +361,15 @@ build/orchid_top/6_7_trunk.stamp: build/orchid_top/6_6_eco.odb FORCE
 
 build/orchid_top/6_7_trunk.odb: build/orchid_top/6_7_trunk.stamp
 	$(call run,build/orchid_top/6_7_trunk.log,$(orchid_top_env) $(OPENROAD) flow/eco_trunk.tcl)
+
+# VIA ENDS
+# Wide wire ends under a via's longer enclosure are carried out to it, since
+# the router leaves them as Rect Only markers.
+build/orchid_top/6_8_ends.stamp: build/orchid_top/6_7_trunk.odb FORCE
+	@flow/stamp.sh $@ $< $(orchid_top_common) flow/via_ends.tcl flow/eco_via_ends.tcl
+
+build/orchid_top/6_8_ends.odb: build/orchid_top/6_8_ends.stamp
+	$(call run,build/orchid_top/6_8_ends.log,$(orchid_top_env) $(OPENROAD) flow/eco_via_ends.tcl)
 
 FORCE:
 

@@ -81,7 +81,31 @@ The shard's layout is that of the layout inputs of commit 9f0db3c, which no late
 - The probe on the first ECO's database and extraction (top alone): worst gating check 104.7 ps, at ``u_ingress.g_row[4].u_row_gate.cell_copy6``; the top's registers 367.4 to 415.8 ps late. Before it, on the route stage's extraction, 104.3 ps on the same gate.
 - A flat session of ``checks/flat_timing.tcl`` at SS in func, with the top's netlist written from the first ECO's database by ``checks/export.tcl``, that database's own extraction, and the shard's sign-off netlist and SS extraction, read a skew of 113.2 ps through the hierarchy (148.20 ps of setup skew less the 35 ps of uncertainty, 15.58 ps of pessimism removed) on the pair ``u_ingress.write_pointer_q[0]`` (408.9 ps) to the clock pin of ``u_ingress.g_row[4].u_row_gate.cell_copy6`` (280.1 ps, early); the registers of the top at 321.2 to 415.8 ps and of the shards at 320.6 to 420.9 ps; setup +35.4 ps and hold +21.8 ps at SS in that session. This is not the project's check, which runs on both sign-off runs.
 
-- Slew round (``6_6_eco``, on the threshold-voltage round ``6_5_eco``, which changed no cell and left setup at +17.9 ps): 111 pins within 10% of the slew limit, 7 slew violations repaired with 13 buffers and one resize, 466 nets routed again; its incremental route stood at 16,501, 15,666 and 15,660 markers after its first three passes when this record was written, and it was stopped there unfinished.
+- Slew round (``6_6_eco``, on the threshold-voltage round ``6_5_eco``, which changed no cell and left setup at +17.9 ps): 111 pins within 10% of the slew limit, 7 slew violations repaired with 13 buffers and one resize, 466 nets routed again. A first start was stopped after three route passes; run again from the same database, its incremental route went from 16,501 markers through 15,666, 15,660, 98, 17, 10 and 10 to 0 at the seventh pass, in 82 minutes of routing, without DRT-1231; after it setup +19.3 ps at SS and hold +14.1 ps at FF.
+- Trunk round (``6_7_trunk``): 21 nets came within 72 nm of ``clk_trunk`` after the slew round, so the trunk lost its wire and was routed again with them. Its route went from 14,522 markers through 14,519, 14,495, 79, 26, 26 and 9 to 6 at the eleventh iteration, and stayed at 6 up to the 27th.
+
+Wire ends of the trunk under a via
+----------------------------------
+
+Sign-off's routing check (``signoff run --only routing`` with an output folder of its own) read a final database that ``flow/finish.tcl`` made from the slew round's database in a scratch folder:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 376 s
+           fail rules/Metal_Spacing/M5: 7 in .../routing/violations.txt: _12163_ and clk_trunk at 186.210 147.158 um, clk_trunk and g_lane[0].u_cmd_queue.push_command[26] at 191.826 117.216 um, clk_trunk and g_lane[0].u_cmd_queue.push_command[26] at 191.826 117.222 um and 4 more
+           fail rules/Rect_Only/M5: 3 in .../routing/violations.txt: clk_trunk at 186.150 147.076 um, clk_trunk at 186.156 147.075 um, clk_trunk at 186.162 147.076 um
+
+- The spacing markers are those that the trunk round exists for.
+- The three Rect Only markers are the route stage's own, at the same place: the trunk's wire there is the same in the route stage's and the slew round's databases (read shape by shape), so they stood through the three ECO rounds, whose routes each ended reporting no marker.
+- Cause: M5 is a rect-only layer. The trunk's rule makes its M5 wire 48 nm wide, so a wire ends 24 nm past its last point, but VIA56 encloses its cut on M5 by 27 nm along M5 over a width of 24 nm. Where the trunk's M5 wire ends on a VIA56 (here at (186.156, 147.088) um, a 140 nm jog from M6 down to M4), the enclosure stands 3 nm out of the wire's end over the middle of its width, and the union is no rectangle. VIA45's enclosure (23 nm) stays inside the wire's end; the tree's own rule keeps the default width, whose ends the enclosures only lengthen. The route stage ran 60 iterations on these three markers without clearing them, and the trunk round, which routes the trunk again, stands at six.
+- Mend: a last stage on the top's routed database, ``6_8_ends`` (``flow/eco_via_ends.tcl`` with ``flow/via_ends.tcl``), gives each wire end of a net with a non-default rule, where a via's enclosure stands out of the end and within the wire's width, the strip of the wire's full width out to the enclosure's end, so that the union is a rectangle. On a copy of the slew round's database it found one end of all the nets with a rule, exactly the markers' place (M5, 186.132 to 186.180 by 147.061 to 147.064 um), and sign-off's routing check on the final database made from it no longer lists Rect Only:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 370 s
+           fail rules/Metal_Spacing/M5: 7 in .../routing/violations.txt: _12163_ and clk_trunk at 186.210 147.156 um, clk_trunk and g_lane[0].u_cmd_queue.push_command[26] at 191.826 117.216 um, ...
+
+  The spacing markers stay on that database, since it did not have the trunk round.
 
 The routed top after its first ECO round (``flow/image.py`` on that database's DEF):
 

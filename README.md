@@ -9,7 +9,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 **Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and is routed through its first ECO round with no marker (setup +18.3 ps at SS, hold +14.2 ps at FF); its slew round was stopped unfinished, and its trunk round, final stage and sign-off have not run, and has not been signed off. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
 
-**Since release 1.0** the flow copies clock gates per group of registers at both levels, balances the top against the shards' measured register latency, orders the shard's scan chains after its tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement, routes again the ECO nets whose wire is cut inside their own pin (commits dca48d3 to 47dc776, runs/clock_gates.rst, runs/drt1231.rst), gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (commit f194b60, runs/clock_leaves.rst), gives the clock trunk's non-default rule the 72 nm spacing that the spacing table asks beside its width and adds a last ECO round on the trunk's spacing (commits 151f76f to 681aac2, runs/trunk_spacing.rst), joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (commits 0428a89 and 442793b, runs/capture_fence.rst), splits a clock gate's group while its registers spread over more than 50 um (commit 9f0db3c, runs/rtl_repairs.rst), and, at commit 3ec173c, lets the top's gate copies drive their registers without the tree builder's levels and clears the channels of the tree's cells after the tree stage (runs/top_gate_trees.rst). The table below gives the latest figure of each target with the build that made it.
+**The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk's non-default rule has the 72 nm spacing that the spacing table asks beside its width, with a last ECO round on the trunk's spacing (runs/trunk_spacing.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst), and a last step carries the trunk's wire ends out to the enclosure of a via that stands beyond them (runs/top_gate_trees.rst).
 
 **RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst). Commit 67169d7 corrected a comment of the event pipe; synthesis gives the same netlist at both levels.
 
