@@ -82,7 +82,7 @@ The shard's layout is that of the layout inputs of commit 9f0db3c, which no late
 - A flat session of ``checks/flat_timing.tcl`` at SS in func, with the top's netlist written from the first ECO's database by ``checks/export.tcl``, that database's own extraction, and the shard's sign-off netlist and SS extraction, read a skew of 113.2 ps through the hierarchy (148.20 ps of setup skew less the 35 ps of uncertainty, 15.58 ps of pessimism removed) on the pair ``u_ingress.write_pointer_q[0]`` (408.9 ps) to the clock pin of ``u_ingress.g_row[4].u_row_gate.cell_copy6`` (280.1 ps, early); the registers of the top at 321.2 to 415.8 ps and of the shards at 320.6 to 420.9 ps; setup +35.4 ps and hold +21.8 ps at SS in that session. This is not the project's check, which runs on both sign-off runs.
 
 - Slew round (``6_6_eco``, on the threshold-voltage round ``6_5_eco``, which changed no cell and left setup at +17.9 ps): 111 pins within 10% of the slew limit, 7 slew violations repaired with 13 buffers and one resize, 466 nets routed again. A first start was stopped after three route passes; run again from the same database, its incremental route went from 16,501 markers through 15,666, 15,660, 98, 17, 10 and 10 to 0 at the seventh pass, in 82 minutes of routing, without DRT-1231; after it setup +19.3 ps at SS and hold +14.1 ps at FF.
-- Trunk round (``6_7_trunk``): 21 nets came within 72 nm of ``clk_trunk`` after the slew round, so the trunk lost its wire and was routed again with them. Its route went from 14,522 markers through 14,519, 14,495, 79, 26, 26 and 9 to 6 at the eleventh iteration, and stayed at 6 up to the 27th.
+- Trunk round (``6_7_trunk``): 21 nets came within 72 nm of ``clk_trunk`` after the slew round, so the trunk lost its wire and was routed again with them. Its route went from 14,522 markers through 14,519, 14,495, 79, 26, 26 and 9 to 6 at the eleventh iteration, and stayed at 6 up to the 45th, when this record was last written; the route goes on to its 64th iteration.
 
 Wire ends of the trunk under a via
 ----------------------------------

@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of the layout inputs of commit 9f0db3c, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_repairs.png)
 
-**Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and is routed through its first ECO round with no marker (setup +18.3 ps at SS, hold +14.2 ps at FF); its slew round was stopped unfinished, and its trunk round, final stage and sign-off have not run, and has not been signed off. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
+**Status: both levels end in SIGNOFF PASS at the layout inputs of commit 9f0db3c; the clock skew through the hierarchy and the channel item stay open.** The table below gives that build's figures. Sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps, IR drop 9.80 mV and no routing marker beside the clock trunk. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The flow of commit 3ec173c mends both at the top's tree stage (runs/top_gate_trees.rst); the shard's layout is the same under it. The top's build at those inputs has passed the floorplan check at global route and on its first ECO's database, and is routed through its slew round with no router marker (setup +19.3 ps at SS, hold +14.1 ps at FF); sign-off's routing check on a final database made from that round's database found the trunk's spacing markers, which the trunk round routes again, and three Rect Only markers at a trunk wire end under a via, which the stage of commit b642c56 patches. Its trunk round had six router markers left from its eleventh iteration to its 45th and had not ended, and the top's final stage and sign-off at those inputs have not run. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
 
 **The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk's non-default rule has the 72 nm spacing that the spacing table asks beside its width, with a last ECO round on the trunk's spacing (runs/trunk_spacing.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst), and a last step carries the trunk's wire ends out to the enclosure of a via that stands beyond them (runs/top_gate_trees.rst).
 
@@ -84,7 +84,6 @@ Closed:
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
 - RTL freeze, and after it the resize of the shard to two decay multipliers (commit f0cc880)
 - constraints for the func, shift and mbist modes at both levels
-- both levels routed to GDS and signed off (SIGNOFF PASS) in one `make signoff` from a clean checkout of the release commit
 - the top's floorplan at 1.6:1 within its area goal, with the channels kept for wires
 - the top's clock trunk split at the column's centre, insertion through the hierarchy within 595 ps, and scan chains ordered after the tree with 65 lock-up latches
 - the top's grid strengthened where sign-off's analysis draws the shards' current, with timing met after the change (runs/top_grid.rst)
