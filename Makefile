@@ -304,7 +304,11 @@ build/$(1)/6_final.stamp: build/$(1)/$$(ECO_LAST_$(1)).odb FORCE
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	$$(call run,build/$(1)/6_final.log,$$($(1)_env) FINAL_FROM=$$(ECO_LAST_$(1)) $$(OPENROAD) flow/finish.tcl)
 
-build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $$($(1)_layouts)
+# The GDS is stamped by content too: a checkout gives flow/gds.py a new date.
+build/$(1)/6_gds.stamp: build/$(1)/6_final.odb $$($(1)_layouts) FORCE
+	@flow/stamp.sh $$@ build/$(1)/6_final.def flow/gds.py $$($(1)_layouts)
+
+build/$(1)/6_final.gds: build/$(1)/6_gds.stamp
 	$$(call run,build/$(1)/6_gds.log,klayout -zz -r flow/gds.py -rd design=$(1) \
 	  -rd definition=build/$(1)/6_final.def -rd technology_file=$$(KLAYOUT_TECH) \
 	  -rd layouts="$$(CELL_GDS) $$($(1)_layouts)" -rd allow_empty='fakeram_.*' -rd output=$$@)

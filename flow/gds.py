@@ -48,5 +48,10 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(output)
+# WRITE
+# Without timestamps, the same layout gives the same bytes, so that a
+# level's GDS that is streamed again still matches its sign-off.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(output, save)
 print(f"wrote {output}: {merged.cells()} cells")
