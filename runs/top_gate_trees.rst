@@ -82,7 +82,7 @@ The shard's layout is that of the layout inputs of commit 9f0db3c, which no late
 - A flat session of ``checks/flat_timing.tcl`` at SS in func, with the top's netlist written from the first ECO's database by ``checks/export.tcl``, that database's own extraction, and the shard's sign-off netlist and SS extraction, read a skew of 113.2 ps through the hierarchy (148.20 ps of setup skew less the 35 ps of uncertainty, 15.58 ps of pessimism removed) on the pair ``u_ingress.write_pointer_q[0]`` (408.9 ps) to the clock pin of ``u_ingress.g_row[4].u_row_gate.cell_copy6`` (280.1 ps, early); the registers of the top at 321.2 to 415.8 ps and of the shards at 320.6 to 420.9 ps; setup +35.4 ps and hold +21.8 ps at SS in that session. This is not the project's check, which runs on both sign-off runs.
 
 - Slew round (``6_6_eco``, on the threshold-voltage round ``6_5_eco``, which changed no cell and left setup at +17.9 ps): 111 pins within 10% of the slew limit, 7 slew violations repaired with 13 buffers and one resize, 466 nets routed again. A first start was stopped after three route passes; run again from the same database, its incremental route went from 16,501 markers through 15,666, 15,660, 98, 17, 10 and 10 to 0 at the seventh pass, in 82 minutes of routing, without DRT-1231; after it setup +19.3 ps at SS and hold +14.1 ps at FF.
-- Trunk round (``6_7_trunk``): 21 nets came within 72 nm of ``clk_trunk`` after the slew round, so the trunk lost its wire and was routed again with them. Its route went from 14,522 markers through 14,519, 14,495, 79, 26, 26 and 9 to 6 at the eleventh iteration, and stayed at 6 up to the 45th, when this record was last written; the route goes on to its 64th iteration.
+- Trunk round (``6_7_trunk``): 21 nets came within 72 nm of ``clk_trunk`` after the slew round, so the trunk lost its wire and was routed again with them. Its route went from 14,522 markers through 14,519, 14,495, 79, 26, 26 and 9 to 6 at the eleventh iteration, and stayed at 6 to its last (the 60th), in 4 hours of routing. The six were two Rect Only places of three markers each, both on M5 of the trunk at a wire end on a VIA56, at (187.50, 149.57) and (191.96, 75.68) um (``6_7_trunk_drc.rpt``); the cause is that of the next section. After it, setup +18.6 ps at SS and hold +13.8 ps at FF; its own search still found 17 nets within 72 nm of the trunk, edge to edge with corners counted as boxes, which is coarser than the spacing table.
 
 Wire ends of the trunk under a via
 ----------------------------------
@@ -107,8 +107,60 @@ Sign-off's routing check (``signoff run --only routing`` with an output folder o
 
   The spacing markers stay on that database, since it did not have the trunk round.
 
-The routed top after its first ECO round (``flow/image.py`` on that database's DEF):
+Last stage, final stage and sign-off
+------------------------------------
+
+``make final LEVEL=orchid_top THREADS=12`` at commit b642c56 on the trunk round's database.
+
+- ``6_8_ends``: three wire ends of ``clk_trunk`` patched, all on M5 at a VIA56: the two places of the trunk round's markers and a third at (189.036, 130.74) um that the router had not reported.
+- Floorplan check on the ``6_8_ends`` database, the last before fill: 10 of 10 items; the west channel holds 295 cells (23 clock and 272 repair buffers of crossing nets), the east 183 (19 and 164); worst repeated slew 255.1 ps.
+- Final stage: 627,852 fill cells; the flow's report gives setup +43.6 ps at SS and hold +13.8 ps at FF in func, shift setup +471.0 ps.
+- Sign-off, ``signoff run signoff/orchid_top.toml -j 13 --record``: 27 checks passed, two failed.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 325 s
+   PASS  clocks       24 of 24 items passed, 419 s
+   PASS  routing      6 of 6 items passed, 508 s
+   PASS  ir           2 of 2 items passed, 558 s
+   FAIL  drc          3 of 5 items passed, 1233 s
+           fail rule/M5.W.3: 4 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (187.50, 149.56) in orchid_top, (187.50, 149.65) in orchid_top, (189.04, 130.74) in orchid_top and 1 more; stock blocks have none
+           fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (191.54, 75.66) in orchid_top, (192.00, 75.66) in orchid_top, (188.98, 130.77) in orchid_top and 1 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail orchid_shard: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... power_mw=12.335 period_ns=1.176 setup_slack_ns=0.044659 hold_slack_ns=0.013756 ...
+   SIGNOFF FAIL orchid_top (not signed off): 27 passed; failed: drc, levels
+
+- Routing passes: no Rect Only marker is left, and no spacing marker beside the trunk.
+- drc, cause: the kit's deck forbids, on a piece of M5 shorter than 481 nm, a width that is an even multiple of M5's 24 nm (48, 96 and so on), and likewise on M6 with 32 nm. The trunk's rule draws 48 nm on M5 and 64 nm on M6 and M7, so every short jog of the trunk breaks the rule. The M5 markers are the two jogs that the last stage made into rectangles (95 and 98 nm long); before it, the enclosure's tab split their end edges, and the same pieces showed as Rect Only instead. The M6 markers are two short M6 pieces of the trunk (460 and 92 nm) that no stage touched. The last stage thus turns one marker into another on those pieces; the cause of both is the width of the trunk's rule, which the tree stage sets. The deck ran on the windows that sign-off draws, so pieces elsewhere are not known.
+- levels, cause: the top's ``make final`` streamed the shard's GDS again, since the rule for a GDS went by dates and the checkout had given ``flow/gds.py`` a new one, and KLayout wrote the time into the file, so its bytes differed from those that the shard's sign-off judged. Commit d6ce569 streams without timestamps (two streams of the shard's GDS gave identical bytes) and stamps each GDS by the content of its inputs.
+- Not mended in this build: the trunk's width. A rule width that is an odd multiple of each layer's minimum width, or the default width with the rule's spacing, is set at the tree stage and lays the top out again from there.
+
+The top's final database of this build (``flow/image.py`` on the final stage's DEF, commit b642c56):
 
 .. image:: routing_top_gate_trees.png
 
-Not run on this build yet: the end of the slew round, the trunk round, the final stage, sign-off of the top, and the project's checks on the sign-off runs (``checks/flat_timing.py``, ``checks/clock_tree.py`` and the rest). Until they pass, the top that is signed off is that of the layout inputs of commit 9f0db3c, with its two misses.
+Project checks on the sign-off runs
+-----------------------------------
+
+On the top's sign-off run above and the shard's sign-off run of commit 3ec173c:
+
+.. code-block:: text
+
+   checks/clock_tree.py
+   registers   count  earliest ps  latest ps
+   top          6573        318.0      412.1
+   u_shard0     2636        317.6      412.2
+   u_shard2     2636        322.2      417.5
+   skew pair: u_ingress.write_pointer_q[0]$_SDFFE_PN0P_/CLK to u_ingress.g_row[4].u_row_gate.cell_copy6/CLK; spread of all registers without pessimism removal 99.9 ps
+   clock_skew_ps 113.8 insertion_delay_ps 417.5 (limits 100 and 595, SS, every register of both levels)
+
+   checks/flat_timing.py
+   flat_slack_ps setup 35.4 (func SS) hold 13.8 (func FF), extracted, propagated clocks
+
+   checks/scan_shift.py orchid_top
+   scan_chains_passing 20/20 (orchid_top, longest 1456 flops, limit 1500)
+
+- The skew through the hierarchy is 113.8 ps, on the pair that the flat session of the first ECO's database gave (113.2 ps there): within the 137.8 ps stated before the RTL repairs, and 13.8 ps over the target of 100 ps, which stays missed. The early end is the clock pin of a gate copy, whose registers stand one gate delay behind it, against the latest ingress register.
+- ``checks/targets.py`` passes: SLVT 23.0% in the shard, 8.7% at the top, 20.7% over the chip (125,757 cells); shard utilization 53.4%; both channels 7.97 um. ``checks/ir_map.py`` passes on both runs (SRAM power 3.018 and 5.023 mW at least). The shard's scan shift passes 4 of 4 chains.
+- ``checks/ir_levels.py`` and ``checks/virus.py`` refused the pair of runs, as they should: the shard's GDS that the top's run read was not the one that the shard's run had judged (cause above).
