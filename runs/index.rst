@@ -119,7 +119,7 @@ orchid_top   eco   +18.6  0      13.8  6      --       --     --           Bare 
 orchid_top   final +44.7  0      13.8  --     --       --     --           Bare gate copies, build 3ec173c
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
 
-The rows of build 3ec173c are the top laid out again with its gate copies driving their registers, from its floorplan stage at twelve threads on the shard of build 9f0db3c (run record 'Gate copies without trees at the top'); its route row is timed in the first ECO's session; its four later rows are the threshold-voltage round (timed in the slew round's session), the slew round, the trunk round (whose six markers are Rect Only at two trunk wire ends, patched by the last stage of commit b642c56) and its sign-off run, which ended SIGNOFF FAIL on drc and levels. The rows of builds 94ee9bc and 9f0db3c come from ``make final`` at each level from an empty build folder on the mended RTL (run record 'RTL repairs after layout: long gaps, the update edge and the fail bits'). The shard's first build ran at eight threads and failed sign-off's clock slew alone; its row is that sign-off run. The second shard build ran from its tree stage at twelve threads, and the top at twelve on its views. The final rows are the sign-off runs, the shard's area its cells (3,396.7 um2) and macros; the top's three ``eco`` rows are the first ECO, the slew round and the trunk round.
+The rows of build 3ec173c are the top laid out again with its gate copies driving their registers, from its floorplan stage at twelve threads on the shard of build 9f0db3c (run record 'Gate copies without trees at the top'); its route row is timed in the first ECO's session; its four later rows are the threshold-voltage round (timed in the slew round's session), the slew round, the trunk round (whose six markers are Rect Only at two trunk wire ends, patched by the last stage of commit b642c56) and its sign-off run, which ended SIGNOFF FAIL on drc and levels, and on drc alone once both levels' GDS were streamed without timestamps. The rows of builds 94ee9bc and 9f0db3c come from ``make final`` at each level from an empty build folder on the mended RTL (run record 'RTL repairs after layout: long gaps, the update edge and the fail bits'). The shard's first build ran at eight threads and failed sign-off's clock slew alone; its row is that sign-off run. The second shard build ran from its tree stage at twelve threads, and the top at twelve on its views. The final rows are the sign-off runs, the shard's area its cells (3,396.7 um2) and macros; the top's three ``eco`` rows are the first ECO, the slew round and the trunk round.
 
 From commit 547f73b on, the flow repairs the top's ingress inputs against a budget 25 ps longer than sign-off's, so its clock tree, global route, route and ECO rows of the top count that margin. The top's ECO of that build stopped with DRT-1231 in its incremental route and routed its database again from scratch, as in the build before. Its first final row is the flow's own report with the func constraints, which count the ingress budget as sign-off does. The last two rows are the slew round on the routed database (``flow/eco_slew.tcl``, commit d899227), which changed six cells, and its final.
 

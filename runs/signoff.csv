@@ -29,7 +29,7 @@ orchid_top,exceptions,12
 orchid_top,hold_slack_ns,0.013756
 orchid_top,max_delays_ns,1.176
 orchid_top,period_ns,1.176
-orchid_top,power_mw,12.3353
+orchid_top,power_mw,123.561
 orchid_top,setup_slack_ns,0.044659
 orchid_top,synth_cells,16894
 orchid_top,timed_endpoints,50434

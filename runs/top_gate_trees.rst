@@ -164,3 +164,24 @@ On the top's sign-off run above and the shard's sign-off run of commit 3ec173c:
 - The skew through the hierarchy is 113.8 ps, on the pair that the flat session of the first ECO's database gave (113.2 ps there): within the 137.8 ps stated before the RTL repairs, and 13.8 ps over the target of 100 ps, which stays missed. The early end is the clock pin of a gate copy, whose registers stand one gate delay behind it, against the latest ingress register.
 - ``checks/targets.py`` passes: SLVT 23.0% in the shard, 8.7% at the top, 20.7% over the chip (125,757 cells); shard utilization 53.4%; both channels 7.97 um. ``checks/ir_map.py`` passes on both runs (SRAM power 3.018 and 5.023 mW at least). The shard's scan shift passes 4 of 4 chains.
 - ``checks/ir_levels.py`` and ``checks/virus.py`` refused the pair of runs, as they should: the shard's GDS that the top's run read was not the one that the shard's run had judged (cause above).
+
+Both sign-offs again, on GDS without timestamps
+-----------------------------------------------
+
+At commit d6ce569 the shard's GDS was streamed again (the only stage that ran), the shard's sign-off ran (``-j 13 --record``: SIGNOFF PASS, 28 checks, setup +30.8 ps at SS, hold +14.7 ps at FF, 27.81 mW, as before), the top's GDS was streamed again on it, and the top's sign-off ran:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 1207 s
+           fail rule/M5.W.3: 4 of ... at (187.50, 149.56) in orchid_top, (187.50, 149.65) in orchid_top, (189.04, 130.74) in orchid_top and 1 more; stock blocks have none
+           fail rule/M6.W.3: 4 of ... at (191.54, 75.66) in orchid_top, (192.00, 75.66) in orchid_top, (188.98, 130.77) in orchid_top and 1 more; stock blocks have none
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL orchid_top (not signed off): 28 passed; failed: drc
+
+   checks/ir_levels.py
+   ir_levels_mv VDD 14.50 (u_shard0) VSS 15.58 (u_shard3) at 1.25 x virus power, at most 18.90
+   checks/virus.py
+   virus_record events 1500 cycles 2094 kevent_cycles 1000 shard_pct 25.0/25.0/25.0/25.0 annotated_pct 100.00/100.00 power_mw 123.56 (top 12.34 + 4 x 27.81) energy_nj 304.27, estimates
+
+``checks/ir_map.py`` passes again on both runs. The clock, flat-timing and scan checks above ran on the first pair of runs, whose netlists and extractions are the same; they were not run again.
+The top's only failing check is drc, whose cause is the width of the trunk's rule (above).

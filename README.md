@@ -7,7 +7,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 ![Routed top level of the build of the layout inputs of commit 9f0db3c, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_repairs.png)
 
-**Status: the last build that ends in SIGNOFF PASS at both levels is that of the layout inputs of commit 9f0db3c, whose figures the table gives; the top's latest build ends in SIGNOFF FAIL on two checks.** In the build of commit 9f0db3c sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps and IR drop 9.80 mV. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The shard's layout is the same in every later flow. The top's latest build (layout inputs of commit b642c56, runs/top_gate_trees.rst) lets its gate copies drive their registers and clears the channels after the tree stage: the floorplan check passes all ten items at global route and on the last database before fill, and sign-off passes 27 checks, among them slack (setup +44.7 ps at SS, hold +13.8 ps at FF) and routing. It fails drc, with eight markers of the deck's rule against even multiples of the minimum width at four short jogs of the clock trunk, whose rule is 48 nm wide on M5 and 64 nm on M6, and levels, since the shard's GDS was streamed again with a new timestamp (commit d6ce569 streams without one). On that build's sign-off runs the project's checks read the clock skew through the hierarchy at 113.8 ps against 100 ps (insertion 417.5 ps), flat timing with setup +35.4 ps at SS and hold +13.8 ps at FF in every mode, all 20 scan chains shifting, and the SLVT, utilization and channel targets met; the IR check through the hierarchy and the virus record refused those runs, since the shard's GDS differed between them `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
+**Status: the last build that ends in SIGNOFF PASS at both levels is that of the layout inputs of commit 9f0db3c, whose figures the table gives; the top's latest build ends in SIGNOFF FAIL on one check, drc.** In the build of commit 9f0db3c sign-off passes at both levels: the shard with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, the top with setup +45.9 ps, hold +14.7 ps and IR drop 9.80 mV. The project's own checks pass on those runs except the clock skew through the hierarchy (147.6 ps against 100 ps) and the channel item of the floorplan check, so the design is not signed off as the requirements define it. The shard's layout is the same in every later flow, and its sign-off passes again on its GDS streamed without timestamps (commit d6ce569), with the same figures. The top's latest build (layout inputs of commit b642c56, runs/top_gate_trees.rst) lets its gate copies drive their registers and clears the channels after the tree stage: the floorplan check passes all ten items at global route and on the last database before fill, and sign-off passes 28 checks, among them slack (setup +44.7 ps at SS, hold +13.8 ps at FF), routing, levels and IR. It fails drc, with eight markers of the deck's rule against even multiples of the minimum width at four short jogs of the clock trunk, whose rule is 48 nm wide on M5 and 64 nm on M6. On that build's sign-off runs the project's checks read the clock skew through the hierarchy at 113.8 ps against 100 ps (insertion 417.5 ps), flat timing with setup +35.4 ps at SS and hold +13.8 ps at FF in every mode, all 20 scan chains shifting, IR drop through the hierarchy of 14.50 mV on VDD and 15.58 mV on VSS at 1.25 times virus power (18.9 mV allowed), 123.56 mW under the virus workload, and the SLVT, utilization, channel and SRAM power targets met. `make signoff` from a clean checkout has not been run on this flow. No ECO script or metal patch stands outside the flow.
 
 **The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk's non-default rule has the 72 nm spacing that the spacing table asks beside its width, with a last ECO round on the trunk's spacing (runs/trunk_spacing.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst), and a last step carries the trunk's wire ends out to the enclosure of a via that stands beyond them (runs/top_gate_trees.rst).
 
@@ -106,11 +106,10 @@ Open (the first two are in `signoff/pending` with their figure and cause):
 - the clock skew through the hierarchy: 147.6 ps against 100 ps on the signed-off build, on the gating check of a top clock gate copy that kept the tree builder's two buffer levels below it. On the top's latest build the check reads 113.8 ps on its sign-off runs, on the pair from `u_ingress.write_pointer_q[0]` to the clock pin of the ingress row gate copy `u_ingress.g_row[4].u_row_gate.cell_copy6`, with the registers of both levels within 317.6 to 417.5 ps; that build is not signed off (runs/top_gate_trees.rst)
 - the channels: on the signed-off build, a dummy load in the west channel and a tree buffer below a clock gate copy in the east channel, besides the crossing-net repeaters, from global route to the last database before fill. The top's latest build, with the tree stage's channel step, passes the floorplan check at global route and on the last database before fill, but is not signed off
 - the top's latest build fails sign-off's drc check at four short jogs of the clock trunk: the deck forbids a width that is an even multiple of the layer's minimum on a piece shorter than 481 nm, and the trunk's rule is 48 nm wide on M5 and 64 nm on M6 and M7. The width is set at the tree stage, so the mend lays the top out again from there (runs/top_gate_trees.rst)
-- both levels' sign-off runs again on GDS streamed without timestamps (commit d6ce569), which the top's levels check needs
 
 Not done:
 
 - `make signoff` from a clean checkout has not been run on this flow. The layout of the mended RTL ran every stage in one build folder that started empty, at the layout inputs of commit 9f0db3c, with the shard at twelve threads from its tree stage (eight before) and the top at twelve; stages are stamped by the content of their inputs.
-- An incremental route of the top takes 36 to 55 minutes at twelve threads (build of the mended RTL, runs/rtl_repairs.rst), and its second pass barely lowers the markers before the third clears most of them. The whole top build took 210 minutes.
+- An incremental route of the top takes 36 to 55 minutes at twelve threads (build of the mended RTL, runs/rtl_repairs.rst), and its second pass barely lowers the markers before the third clears most of them. The whole top build took 210 minutes. In the latest build the slew round's route took 82 minutes and the trunk round's, which ran to its 60th iteration on markers that the router cannot clear, 4 hours.
 - The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
 - DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
