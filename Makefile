@@ -10,11 +10,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The last ECO round of each level, which the final stage takes. The top's
 # second round (6_5_eco) only swaps threshold voltages on the first round's
-# routed database, 6_7_trunk routes again the nets that came too close to the
-# clock trunk, and the last (6_8_ends) carries the trunk's wire ends out to
-# their vias' enclosures.
+# routed database, and the third (6_6_eco) repairs slew.
 ECO_LAST_orchid_shard := 6_4_eco
-ECO_LAST_orchid_top := 6_8_ends
+ECO_LAST_orchid_top := 6_6_eco
 
 # The shard's DECAY_MULS, for trial runs only. The flow otherwise keeps the
 # RTL's own value, which the top also uses.
@@ -356,24 +354,6 @@ build/orchid_top/6_6_eco.stamp: build/orchid_top/6_5_eco.odb FORCE
 
 build/orchid_top/6_6_eco.odb: build/orchid_top/6_6_eco.stamp
 	$(call run,build/orchid_top/6_6_eco.log,$(orchid_top_env) $(OPENROAD) flow/eco_slew.tcl)
-
-# TRUNK SPACING ROUND
-# The nets whose wires came closer to the clock trunk than its spacing are
-# routed again.
-build/orchid_top/6_7_trunk.stamp: build/orchid_top/6_6_eco.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/corners.tcl flow/eco_route.tcl flow/split_pin_nets.tcl flow/eco_trunk.tcl
-
-build/orchid_top/6_7_trunk.odb: build/orchid_top/6_7_trunk.stamp
-	$(call run,build/orchid_top/6_7_trunk.log,$(orchid_top_env) $(OPENROAD) flow/eco_trunk.tcl)
-
-# VIA ENDS
-# Wide wire ends under a via's longer enclosure are carried out to it, since
-# the router leaves them as Rect Only markers.
-build/orchid_top/6_8_ends.stamp: build/orchid_top/6_7_trunk.odb FORCE
-	@flow/stamp.sh $@ $< $(orchid_top_common) flow/via_ends.tcl flow/eco_via_ends.tcl
-
-build/orchid_top/6_8_ends.odb: build/orchid_top/6_8_ends.stamp
-	$(call run,build/orchid_top/6_8_ends.log,$(orchid_top_env) $(OPENROAD) flow/eco_via_ends.tcl)
 
 FORCE:
 

@@ -62,7 +62,9 @@ proc clock_net {name} {
 # TRUNK
 # A buffer at the clock pin drives the trunk to the root. The split into the
 # shards' and the top's branches is made at the root and no earlier, so that
-# little of the tree lies on paths that diverge between the levels.
+# little of the tree lies on paths that diverge between the levels. A repeater
+# halfway along the L from the pin to the root splits the trunk into two legs
+# of equal length.
 set port_net [$block findNet clk]
 set root_net [clock_net clk_root]
 foreach iterm [$port_net getITerms] {
@@ -70,16 +72,33 @@ foreach iterm [$port_net getITerms] {
   $iterm connect $root_net
 }
 set trunk_net [clock_net clk_trunk]
+set trunk_leg [clock_net clk_trunk_1]
 set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
-place_clock_buffer clk_port_buffer $clock_trunk_buffer [$pin_box xMin] [$pin_box yMax] $port_net $trunk_net
-place_clock_buffer clk_root_buffer $clock_trunk_buffer $root_x $root_y $trunk_net $root_net
-# The rule doubles the width. Next to a wire of that width each layer's
-# spacing table asks 72 nm, which the router keeps only as the rule's own
-# spacing: at twice the default spacing (48 nm on M5) the ECO routes put
-# signal wires 60 nm from the trunk (run record 'Clock leaves and the trunk's
-# spacing').
-create_ndr -name clock_trunk -spacing {M5:M7 0.072} -width {M5:M7 *2}
-assign_ndr -ndr clock_trunk -net clk_trunk
+set pin_x [$pin_box xMin]
+set pin_y [$pin_box yMax]
+set half [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / 2}]
+if {$half <= abs($root_y - $pin_y)} {
+  set repeater_x $root_x
+  set repeater_y [expr {$root_y > $pin_y ? $root_y - $half : $root_y + $half}]
+} else {
+  set rest [expr {$half - abs($root_y - $pin_y)}]
+  set repeater_x [expr {$root_x > $pin_x ? $root_x - $rest : $root_x + $rest}]
+  set repeater_y $pin_y
+}
+place_clock_buffer clk_port_buffer $clock_trunk_buffer $pin_x $pin_y $port_net $trunk_net
+place_clock_buffer clk_trunk_repeater $clock_trunk_buffer $repeater_x $repeater_y $trunk_net $trunk_leg
+place_clock_buffer clk_root_buffer $clock_trunk_buffer $root_x $root_y $trunk_leg $root_net
+# The rule doubles the spacing and keeps the default width. A wider wire
+# breaks the kit's rules twice: the deck forbids a width that is an even
+# multiple of the minimum on a piece of M5 to M7 shorter than 481 nm, which
+# every short jog of the trunk is, and next to a wire wider than the minimum
+# each layer's spacing table asks 72 nm, which the ECO routes do not keep. The
+# repeater holds the legs' slew, which the default width's resistance alone
+# would double (run record 'A trunk of default width').
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+foreach net [list $trunk_net $trunk_leg] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # SHARD BRANCHES
 set index 0

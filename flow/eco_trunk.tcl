@@ -1,3 +1,7 @@
+# Not run by the flow: the trunk's rule now keeps the default width, next to
+# which each layer's spacing table asks no more than the default spacing. The
+# Makefile of commit 0f7eb10 runs this round as the top's stage 6_7_trunk.
+#
 source flow/corners.tcl
 source flow/eco_route.tcl
 

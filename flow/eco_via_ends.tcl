@@ -1,3 +1,7 @@
+# Not run by the flow: the trunk's rule now keeps the default width, whose
+# wire ends the vias' enclosures only lengthen. The Makefile of commit 0f7eb10
+# runs this step as the top's last stage, 6_8_ends.
+#
 source flow/load.tcl
 source flow/via_ends.tcl
 

@@ -1,3 +1,6 @@
+# Not run by the flow since the trunk's rule keeps the default width: the
+# Makefile of commit 0f7eb10 sources it in the top's stage 6_8_ends.
+#
 # Wire ends of wide clock nets under a via's long enclosure.
 #
 # M2 to M7 are rect-only layers: a net's shapes on one of them must join into
