@@ -117,7 +117,16 @@ orchid_top   eco   +17.9  0      14.2  --     --       --     --           Bare 
 orchid_top   eco   +19.3  0      14.1  0      --       --     --           Bare gate copies, build 3ec173c
 orchid_top   eco   +18.6  0      13.8  6      --       --     --           Bare gate copies, build 3ec173c
 orchid_top   final +44.7  0      13.8  --     --       --     --           Bare gate copies, build 3ec173c
+orchid_top   cts   -98.2  -701.8 15.0  --     --       --     1,006        Trunk of default width, build ee27a1c
+orchid_top   grt   +20.0  0      15.0  --     0        --     30           Trunk of default width, build ee27a1c
+orchid_top   route +1.0   0      -3.9  0      --       --     --           Trunk of default width, build ee27a1c
+orchid_top   eco   +17.4  0      14.1  0      --       --     84           Trunk of default width, build ee27a1c
+orchid_top   eco   +22.0  0      13.0  --     --       --     --           Trunk of default width, build ee27a1c
+orchid_top   eco   +17.3  0      13.9  0      --       --     --           Trunk of default width, build ee27a1c
+orchid_top   final +42.7  0      13.9  0      --       --     --           Trunk of default width, build ee27a1c
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
+
+The rows of build ee27a1c are the top laid out again from its tree stage on the placement of build 3ec173c, with the clock trunk at default width and a repeater halfway, at fourteen threads (run record 'A trunk of default width'). Its three ``eco`` rows are the first ECO, the threshold-voltage round and the slew round; no trunk round or via-end stage ran. The ``final`` row is its sign-off run, SIGNOFF PASS; its DRC figure is the deck's.
 
 The rows of build 3ec173c are the top laid out again with its gate copies driving their registers, from its floorplan stage at twelve threads on the shard of build 9f0db3c (run record 'Gate copies without trees at the top'); its route row is timed in the first ECO's session; its four later rows are the threshold-voltage round (timed in the slew round's session), the slew round, the trunk round (whose six markers are Rect Only at two trunk wire ends, patched by the last stage of commit b642c56) and its sign-off run, which ended SIGNOFF FAIL on drc and levels, and on drc alone once both levels' GDS were streamed without timestamps. The rows of builds 94ee9bc and 9f0db3c come from ``make final`` at each level from an empty build folder on the mended RTL (run record 'RTL repairs after layout: long gaps, the update edge and the fail bits'). The shard's first build ran at eight threads and failed sign-off's clock slew alone; its row is that sign-off run. The second shard build ran from its tree stage at twelve threads, and the top at twelve on its views. The final rows are the sign-off runs, the shard's area its cells (3,396.7 um2) and macros; the top's three ``eco`` rows are the first ECO, the slew round and the trunk round.
 
