@@ -412,6 +412,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "after the tree"
 
+# The scan ordering above makes new links between registers, some of them
+# across a channel: their slew and load are repaired on the placement
+# estimate, as after placement.
+repair_design
+
 # Setup is repaired in functional operation, as after placement. Hold is
 # repaired with scan_en free, so that the shift paths are covered as well.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
