@@ -411,6 +411,24 @@ At the largest HALF_LIFE_SHIFT (27) the table step is ``2^21`` us and 1024 of th
 The bench's run ``ticks`` sends a gap of exactly 1024 steps and one of 1025, and it passes with and without the mutant.
 That argument was made from the RTL and was not proved by a tool, so the mutant stays a listed survivor.
 
+Decay table entries
+~~~~~~~~~~~~~~~~~~~
+
+This fault does not come from sign-off's draw.
+With entry 27 of the shard's decay table at 24461 instead of 24460, every bench run passed at both levels on the cases of commit 1e8ba76 (``signoff run signoff/orchid_top.toml --only lock,design,bench`` with that one line changed).
+A table entry that is one unit off changes a decayed volume ``V`` by ``V / 2^(15 + n)``, which rounds away unless the volume is large, and no case probed the exact volume of a large entry at each table step.
+
+Run ``ticks`` now ends with a probe of every table entry (Orchid-SLD specification, section Decay).
+At HALF_LIFE_SHIFT 6 a table step is 1 us.
+Sixty-four keys, sixteen on each shard, get a fill of 2^19 to 2^20 units at one time, and key ``i`` is probed ``i`` us later, within the same 2^21 us step, so no sweep meets it first.
+The probe sets FILL_MIN one above the volume that the model expects and adds a fill of 1, so it alerts only when the decayed volume is exactly the model's.
+With a volume of at least 2^15 and no whole half-life, an entry one unit high or low changes the decayed volume by at least 1.
+The case generator replays each of the 128 such tables, entry by entry, in the model and stops unless each gives other alerts than the case; with fills of 1 to 199 units it stops at entry 0.
+
+With the RTL of this commit and the one line of entry 27 changed, run ``ticks`` fails at both levels (``BENCH FAIL alerts lost``, shard 0 waiting for the probe alert of entry 27 at event 466), and the unchanged RTL passes all twelve runs at both levels.
+Entry 0 at 32767 and entry 63 at 16563 also fail run ``ticks`` at the top; entry 0 fails most other runs as well.
+No other table entry was changed in the RTL; for those the generator's replay in the model is the only evidence.
+
 Not yet run
 -----------
 

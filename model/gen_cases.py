@@ -159,6 +159,20 @@ class DecayingBurstShard(Shard):
         self.last_step = time >> om.STEP_SHIFT
 
 
+def changed_table_shard(step, change):
+    """A shard class whose decay table entry step is change away from the specification's."""
+    table = list(om.DECAY)
+    table[step] += change
+
+    class ChangedTableShard(Shard):
+        def decay(self, index, time, registers):
+            self.volumes[index] = om.decay_volumes(self.volumes[index], self.times[index], time,
+                                                   registers[HALF_LIFE_SHIFT], table)
+            self.times[index] = time
+
+    return ChangedTableShard
+
+
 class StepChangeTickModel(OrchidModel):
     """A model whose top sends a tick only when the step changes."""
 
@@ -1120,6 +1134,24 @@ def ticks():
         case.expect_difference("sweep index one entry on", probe, other_model=copy.deepcopy(shifted))
         case.put_all(probe, 0, DRAIN)
         alerts_of(shifted, probe)
+
+    # Every entry of the decay table. At HALF_LIFE_SHIFT 6 a table step is 1 us, so a key written
+    # at time and probed i us later decays by T[i] alone. Each volume is at least 2^15, so T[i] + 1
+    # or T[i] - 1 changes the decayed volume by at least 1, and the probe, which alerts only on the
+    # exact volume, shows it. The keys spread over the four shards. The first event takes the tick
+    # into a new 2^21 us step, and the rest fall in that step, so no sweep meets a key between
+    # its write and its probe.
+    time = (((probe_time >> 21) + 1) << 21) + 1000
+    case.put_all([configure(HALF_LIFE_SHIFT, 6), configure(FILL_MIN, 0xFFFFFF), fill(other, 0, 1, time)],
+                 0, DRAIN)
+    written = [keys.take(step % 4, rng=case.rng) for step in range(64)]
+    case.put_all([fill(key, 1, case.rng.randrange(1 << 19, 1 << 20), time) for key in written], 0)
+    for step, key in enumerate(written):
+        probe = probe_fill_min(case, key, 1, time + step)
+        for change in (1, -1):
+            case.expect_difference(f"decay table entry {step} changed by {change:+d}", probe,
+                                   other_model=case.replay(variant(changed_table_shard(step, change))))
+        assert case.put_all(probe, 0, DRAIN)[-1], step
     case.put(configure(FILL_MIN, 1))
     return case
 

@@ -91,13 +91,13 @@ def clearing_tick(difference, wrapped):
     return wrapped or difference > CLEAR_STEPS
 
 
-def decay_volumes(volumes, stored_time, time, half_life_shift):
+def decay_volumes(volumes, stored_time, time, half_life_shift, table=DECAY):
     step_shift = min(max(half_life_shift, 6), 27) - 6
     steps = ((time >> step_shift) - (stored_time >> step_shift)) % (1 << (32 - step_shift))
     halves = steps >> 6
     if halves >= 16:
         return [0, 0, 0, 0]
-    factor = DECAY[steps % 64]
+    factor = table[steps % 64]
     return [(volume * factor) >> (15 + halves) for volume in volumes]
 
 

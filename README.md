@@ -82,6 +82,7 @@ Closed:
 
 - the specification, interface note, plan review and reference model, with the model's own tests
 - the RTL of both levels with all 26 macros, and a self-checking bench of twelve runs that passes on the RTL, with coverage and mutants in CI
+- a probe of every decay table entry at the end of bench run `ticks`, which fails on an entry one unit off (doc/checks.rst, section Decay table entries)
 - RTL freeze, and after it the resize of the shard to two decay multipliers (commit f0cc880)
 - constraints for the func, shift and mbist modes at both levels
 - the top's floorplan at 1.6:1 within its area goal, with the channels kept for wires
