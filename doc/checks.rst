@@ -425,7 +425,7 @@ The probe sets FILL_MIN one above the volume that the model expects and adds a f
 With a volume of at least 2^15 and no whole half-life, an entry one unit high or low changes the decayed volume by at least 1.
 The case generator replays each of the 128 such tables, entry by entry, in the model and stops unless each gives other alerts than the case; with fills of 1 to 199 units it stops at entry 0.
 
-With the RTL of this commit and the one line of entry 27 changed, run ``ticks`` fails at both levels (``BENCH FAIL alerts lost``, shard 0 waiting for the probe alert of entry 27 at event 466), and the unchanged RTL passes all twelve runs at both levels.
+With the RTL and cases of commit 606f717 and the one line of entry 27 changed, run ``ticks`` fails at both levels (``BENCH FAIL alerts lost``, shard 0 waiting for the probe alert of entry 27 at event 466), and the unchanged RTL passes all twelve runs at both levels.
 Entry 0 at 32767 and entry 63 at 16563 also fail run ``ticks`` at the top; entry 0 fails most other runs as well.
 No other table entry was changed in the RTL; for those the generator's replay in the model is the only evidence.
 
