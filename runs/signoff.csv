@@ -4,18 +4,18 @@ orchid_shard,bench_hotkey_kevent_cycles,5902
 orchid_shard,bench_reset_ready_cycles,270
 orchid_shard,bench_shard_kevent_cycles,1980
 orchid_shard,bench_virus_kevent_cycles,1000
-orchid_shard,cell_area_um2,3396.66
+orchid_shard,cell_area_um2,3397.55
 orchid_shard,core_area_um2,17007.2
 orchid_shard,die_area_um2,17583.2
 orchid_shard,excepted_endpoints,0
 orchid_shard,exceptions,6
-orchid_shard,hold_slack_ns,0.014675
+orchid_shard,hold_slack_ns,0.014222
 orchid_shard,period_ns,1.176
-orchid_shard,power_mw,27.8064
-orchid_shard,setup_slack_ns,0.030759
+orchid_shard,power_mw,27.8039
+orchid_shard,setup_slack_ns,0.022633
 orchid_shard,synth_cells,23820
 orchid_shard,timed_endpoints,20767
-orchid_shard,wire_length_um,170131
+orchid_shard,wire_length_um,170254
 orchid_top,bench_alert_latency_cycles,18
 orchid_top,bench_hotkey_kevent_cycles,5902
 orchid_top,bench_reset_ready_cycles,270
