@@ -124,7 +124,21 @@ orchid_top   eco   +17.4  0      14.1  0      --       --     84           Trunk
 orchid_top   eco   +22.0  0      13.0  --     --       --     --           Trunk of default width, build ee27a1c
 orchid_top   eco   +17.3  0      13.9  0      --       --     --           Trunk of default width, build ee27a1c
 orchid_top   final +42.7  0      13.9  0      --       --     --           Trunk of default width, build ee27a1c
+orchid_shard cts   +21.3  0      14.9  --     --       --     575          Scan slew repair, build cc3357d
+orchid_shard grt   +14.4  0      15.1  --     0        --     169          Scan slew repair, build cc3357d
+orchid_shard route +6.3   0      12.8  0      --       --     --           Scan slew repair, build cc3357d
+orchid_shard eco   +22.4  0      14.2  0      --       --     11           Scan slew repair, build cc3357d
+orchid_shard final +22.6  0      14.2  0      --       9,015  --           Scan slew repair, build cc3357d
+orchid_top   cts   -121.7 -1,437 15.0  --     --       --     1,088        Scan slew repair, build cc3357d
+orchid_top   grt   +4.6   0      15.1  --     0        --     27           Scan slew repair, build cc3357d
+orchid_top   route +0.0   0      1.2   0      --       --     --           Scan slew repair, build cc3357d
+orchid_top   eco   +9.0   0      14.5  0      --       --     52           Scan slew repair, build cc3357d
+orchid_top   eco   +17.9  0      9.9   --     --       --     --           Scan slew repair, build cc3357d
+orchid_top   eco   +13.3  0      14.3  0      --       --     --           Scan slew repair, build cc3357d
+orchid_top   final +38.0  0      14.3  0      --       --     --           Scan slew repair, build cc3357d
 ============ ===== ====== ====== ===== ====== ======== ====== ============ ====================================
+
+The rows of build cc3357d are both levels laid out from synthesis on the layout inputs of commit cc3357d, whose tree stage repairs slew after the scan ordering, in a build folder that started empty, at twelve threads (run record 'Slew repair after the scan ordering'). The shard's ``eco`` row is its ECO; the top's three are the first ECO, the threshold-voltage round and the slew round. The ``final`` rows are the sign-off runs, both SIGNOFF PASS; their DRC figures are the deck's, and the shard's area its cells (3,397.5 um2) and macros.
 
 The rows of build ee27a1c are the top laid out again from its tree stage on the placement of build 3ec173c, with the clock trunk at default width and a repeater halfway, at fourteen threads (run record 'A trunk of default width'). Its three ``eco`` rows are the first ECO, the threshold-voltage round and the slew round; no trunk round or via-end stage ran. The ``final`` row is its sign-off run, SIGNOFF PASS; its DRC figure is the deck's.
 

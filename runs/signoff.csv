@@ -21,16 +21,16 @@ orchid_top,bench_hotkey_kevent_cycles,5902
 orchid_top,bench_reset_ready_cycles,270
 orchid_top,bench_shard_kevent_cycles,1980
 orchid_top,bench_virus_kevent_cycles,1000
-orchid_top,cell_area_um2,4000.91
+orchid_top,cell_area_um2,4004.4
 orchid_top,core_area_um2,99072.8
 orchid_top,die_area_um2,100508
 orchid_top,excepted_endpoints,558
 orchid_top,exceptions,12
-orchid_top,hold_slack_ns,0.013866
+orchid_top,hold_slack_ns,0.014292
 orchid_top,max_delays_ns,1.176
 orchid_top,period_ns,1.176
-orchid_top,power_mw,123.589
-orchid_top,setup_slack_ns,0.042723
+orchid_top,power_mw,123.576
+orchid_top,setup_slack_ns,0.038043
 orchid_top,synth_cells,16894
-orchid_top,timed_endpoints,50422
-orchid_top,wire_length_um,234066
+orchid_top,timed_endpoints,50456
+orchid_top,wire_length_um,236648

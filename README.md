@@ -5,48 +5,48 @@ It takes one 128-bit order-book event per cycle on a valid/ready stream, keeps t
 The top level, `orchid_top`, parses and weights events, hashes keys to four hardened copies of the shard partition, `orchid_shard`, and merges their alerts.
 Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRAMs, so the design has 26 SRAM macros in all.
 
-![Routed top level of the build of the layout inputs of commit ee27a1c, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/routing_top_trunk.png)
+![Routed top level of the build of the layout inputs of commit cc3357d, whose figures the table gives: four mirrored shards around the central column, the M8 and M9 straps of the power grid drawn over them](runs/scan_slew_top.png)
 
-**Status: both levels end in SIGNOFF PASS, the shard's build of the layout inputs of commit 9f0db3c and the top's of commit ee27a1c, whose figures the table gives. The design is not signed off as the requirements define it: the project's checks miss the clock skew through the hierarchy (117.1 ps against 100 ps) and one item of the floorplan check, the slew of the nets repeated through the channels.** The shard passes sign-off with setup +30.8 ps at SS, hold +14.7 ps at FF and clock slew 51.2 ps, on its GDS streamed without timestamps (commit d6ce569). The top (runs/trunk_default_width.rst) passes 29 checks with setup +42.7 ps at SS, hold +13.9 ps at FF and IR drop 9.80 mV; its clock trunk keeps the default width, which ends the width-rule markers of the build of commit b642c56 without the trunk round. On the two sign-off runs the project's checks read the clock skew through the hierarchy at 117.1 ps (insertion 419.8 ps), flat timing with setup +35.4 ps at SS and hold +13.9 ps at FF in every mode, all 20 scan chains shifting, IR drop through the hierarchy of 14.50 mV on VDD and 15.58 mV on VSS at 1.25 times virus power (18.9 mV allowed), 123.59 mW under the virus workload, and the SLVT, utilization, channel-width and SRAM power targets met. The floorplan check passes 9 of 10 items at global route and on the last database before fill: the channels hold only repeaters of crossing nets, but one scan link across the east channel reads 354.5 ps of slew at SS on placement parasitics, against 320 ps (286.9 ps on extraction, where sign-off's electrical check passes). Its cause is the tree stage, which left the slew of the links that it makes to the global route's repair; commit cc3357d repairs it in the tree stage of both levels, and no build of that flow has finished. `make signoff` from a clean checkout has not been run on this flow.
+**Status: both levels end in SIGNOFF PASS on the build of the layout inputs of commit cc3357d, whose figures the table gives. The design is not signed off as the requirements define it: the project's checks miss the clock skew through the hierarchy (115.5 ps against 100 ps).** The shard passes 28 checks with setup +22.6 ps at SS, hold +14.2 ps at FF and clock slew 50.3 ps; the top passes 29 with setup +38.0 ps at SS, hold +14.3 ps at FF, clock slew 53.7 ps and IR drop 9.80 mV (runs/scan_slew_repair.rst). On the two sign-off runs the project's checks read the clock skew through the hierarchy at 115.5 ps (insertion 411.1 ps), flat timing with setup +34.5 ps at SS and hold +14.2 ps at FF in every mode, all 20 scan chains shifting, IR drop through the hierarchy of 14.50 mV on VDD and 13.87 mV on VSS at 1.25 times virus power (18.9 mV allowed), 123.58 mW under the virus workload, and the SLVT, utilization, channel-width and SRAM power targets met. The floorplan check passes all ten items at the top's global route and on its last database before fill. `make signoff` has not been run as one command from a clean checkout on this flow; its steps ran one by one in a build folder that started empty.
 
-**The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk runs from a buffer at the clock pin through a repeater halfway to the root, on a non-default rule of default width and double spacing (runs/trunk_default_width.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst). The trunk round and the via-end step that the earlier double-width trunk needed (`flow/eco_trunk.tcl`, `flow/eco_via_ends.tcl` with `flow/via_ends.tcl`) stay in the tree outside the flow and CI; the Makefile of commit 0f7eb10 runs them as the top's stages 6_7_trunk and 6_8_ends. From commit cc3357d the tree stage of both levels repairs slew after the scan ordering; no build of that flow has finished.
+**The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk runs from a buffer at the clock pin through a repeater halfway to the root, on a non-default rule of default width and double spacing (runs/trunk_default_width.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst). The trunk round and the via-end step that the earlier double-width trunk needed (`flow/eco_trunk.tcl`, `flow/eco_via_ends.tcl` with `flow/via_ends.tcl`) stay in the tree outside the flow and CI; the Makefile of commit 0f7eb10 runs them as the top's stages 6_7_trunk and 6_8_ends. The tree stage of both levels repairs slew and load after the scan ordering, on the placement estimate, so the links that the ordering makes or lengthens meet the limits before the global route (runs/scan_slew_repair.rst).
 
 **RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst). Commit 67169d7 corrected a comment of the event pipe; synthesis gives the same netlist at both levels.
 
 ## Targets and results
 
-Each row gives the latest figure of its target, with the run and commit that made it. The shard's figures come from its build of the layout inputs of commit 9f0db3c (runs/rtl_repairs.rst), the top's and those through the hierarchy from the top's build of the layout inputs of commit ee27a1c (runs/trunk_default_width.rst), on the shard of that build, and their sign-off runs. Earlier figures are in runs/index.rst and the run records.
+Each row gives the latest figure of its target, with the run and commit that made it. The figures of both levels and those through the hierarchy come from the build of the layout inputs of commit cc3357d (runs/scan_slew_repair.rst), both levels laid out from an empty build folder, and from their sign-off runs. Earlier figures are in runs/index.rst and the run records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +30.8 ps; top +42.7 ps | sign-off's slack check of each level's build | 9f0db3c, ee27a1c |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.7 ps at FF; top +13.9 ps at FF, +17.9 ps at TT | same | 9f0db3c, ee27a1c |
-| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,145 ps at SS; top +464.1 ps at SS | same | 9f0db3c, ee27a1c |
-| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | 9f0db3c, ee27a1c |
-| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | 9f0db3c, ee27a1c |
-| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | 9f0db3c, ee27a1c |
-| Alert latency | 18 edges | 18 | same | 9f0db3c, ee27a1c |
-| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,894 own cells | sign-off's size check | 9f0db3c, ee27a1c |
-| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | 9f0db3c |
-| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | ee27a1c |
-| Shard utilization | 52% (50 to 54%) | 53.4% in sign-off's count | `checks/targets.py` | 9f0db3c |
-| SLVT share | at most 35% | shard 23.0%, top 8.8%, whole chip 20.7% (125,748 cells) | `checks/targets.py` | ee27a1c |
-| Channels between shards | at most 10 um, for wires | 7.97 um, and only repeaters of crossing nets in them (295 and 181 cells on the last database before fill); missed on slew: a scan link across the east channel reads 354.5 ps at SS on placement parasitics against 320 ps, at global route and on the last database before fill (286.9 ps on extraction) | `flow/check_floorplan.py` on the top's global-route and slew-round databases | ee27a1c |
-| Hold buffers | (a third of the top's own cells in the first pass) | shard 575 at the clock tree, 153 at global route and 14 in the ECO, with 14 lock-up latches; top 1,006, 30 and 84, with 60 lock-up latches (7,474 in the first pass) | the flow's logs (runs/rtl_repairs.rst, runs/trunk_default_width.rst) | 9f0db3c, ee27a1c |
-| Clock skew through the hierarchy | 100 ps at SS | 117.1 ps, missed, on the pair from the event pipe's tick register `u_event_pipe.stage4_tick_q` to the clock pin of a command-queue row gate copy, whose registers stand one gate delay behind it; all registers of both levels lie within 318.5 to 419.8 ps (101.3 ps of spread without pessimism removal) | `checks/clock_tree.py` on the sign-off runs | ee27a1c |
-| Clock insertion delay through the hierarchy | 595 ps at SS | 419.8 ps, met | same | ee27a1c |
-| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 242.4 ps mean latency, 42.2 ps skew | sign-off's clocks check of the shard | 9f0db3c |
-| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +35.4 ps at SS, hold +13.9 ps at FF, shift +690.8 ps at SS, every mode met | `checks/flat_timing.py` on the sign-off runs | ee27a1c |
-| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 3.03 mV (0.48%) at 27.81 mW | sign-off's ir check of the shard | 9f0db3c |
-| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.80 mV (1.56%) | sign-off's ir check of the top | ee27a1c |
-| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.50 mV on VDD (u_shard0), 15.58 mV on VSS (u_shard3) | `checks/ir_levels.py` on the sign-off runs | ee27a1c |
-| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 mW and 5.023 mW at least | `checks/ir_map.py` on both sign-off runs | ee27a1c |
-| Timing after the last grid change | setup and hold met | neither grid changed since release 1.0; met at both levels (rows above) | sign-off's slack check | 9f0db3c, ee27a1c |
-| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; clock slew 51.2 ps in the shard (93.2 ps in the first build of the mended RTL, runs/rtl_repairs.rst), 57.1 ps at the top | sign-off's electrical and clocks checks | 9f0db3c, ee27a1c |
-| Scan chains | at most 1,500 flops | shard 649 to 671 flops, 14 lock-up latches; top 1,444 to 1,454 in chains 0 to 3, 116 lock-up latches in all; all 20 chains shifting | `checks/scan_shift.py` at both levels | 9f0db3c, ee27a1c |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass (the deck on 39 of the shard's 192 windows and 214 of the top's 1,066, as sign-off draws them); no routing marker | sign-off's drc, lvs and routing checks | 9f0db3c, ee27a1c |
-| Power under the virus workload | (estimate) | shard 27.81 mW; top 123.59 mW with the four copies (top 12.36 mW) | sign-off's power check; `checks/virus.py` | 9f0db3c, ee27a1c |
-| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | sign-off runs of the shard's build of commit 9f0db3c and the top's of commit ee27a1c | 9f0db3c, ee27a1c |
+| Core clock 850 MHz, setup at SS (func and mbist) | 0 ps at 1,176 ps, 35 ps uncertainty | shard +22.6 ps; top +38.0 ps | sign-off's slack check of each level | cc3357d |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | shard +14.2 ps at FF; top +14.3 ps at FF, +18.9 ps at TT | same | cc3357d |
+| Scan shift clock 100 MHz | 0 ps at 10 ns | shard +3,143.6 ps at SS; top +479.6 ps at SS | same | cc3357d |
+| Event rate, power virus | 1,000 cycles for 1,000 events | 1,000 | sign-off's bench check at both levels | cc3357d |
+| Event rate, one shard, every event alerting | 2,000 cycles for 1,000 events | 1,980 | same | cc3357d |
+| Event rate, one key | 6,000 cycles for 1,000 events | 5,902 | same | cc3357d |
+| Alert latency | 18 edges | 18 | same | cc3357d |
+| Cells after synthesis | shard 48,000, top 30,000 | shard 23,820, top 16,894 own cells | sign-off's size check | cc3357d |
+| Die area, shard | at most 18,100 um2 | 17,583 um2 (156.546 x 112.32 um) | sign-off's goals check | cc3357d |
+| Die area, top | at most 102,700 um2 | 100,508 um2 (401.004 x 250.64 um, 1.600:1) | same | cc3357d |
+| Shard utilization | 52% (50 to 54%) | 53.4% in sign-off's count | `checks/targets.py` | cc3357d |
+| SLVT share | at most 35% | shard 23.0%, top 9.1%, whole chip 20.7% (125,835 cells) | `checks/targets.py` | cc3357d |
+| Channels between shards | at most 10 um, for wires | 7.97 um, and only repeaters of crossing nets in them (296 and 174 cells); repeated nets within 124.0 ps (west) and 246.4 ps (east) of slew at SS against 320 ps, at global route and on the last database before fill | `flow/check_floorplan.py` on the top's global-route and slew-round databases, 10 of 10 items at each | cc3357d |
+| Hold buffers | (a third of the top's own cells in the first pass) | shard 575 at the clock tree, 169 at global route and 11 in the ECO, with 14 lock-up latches; top 1,088, 27 and 52, with 70 lock-up latches (7,474 in the first pass) | the flow's logs (runs/scan_slew_repair.rst) | cc3357d |
+| Clock skew through the hierarchy | 100 ps at SS | 115.5 ps, missed, on the pair from the event pipe's tick register `u_event_pipe.stage4_tick_q` to the clock pin of the command-queue output gate copy `g_lane[0].u_cmd_queue.u_output_gate.cell_copy3`, whose registers stand one gate delay behind it; all registers of both levels lie within 306.4 to 411.1 ps (104.7 ps of spread without pessimism removal) | `checks/clock_tree.py` on the sign-off runs | cc3357d |
+| Clock insertion delay through the hierarchy | 595 ps at SS | 411.1 ps, met | same | cc3357d |
+| Clock inside the shard | 240 ps latency, 30 ps skew (plan) | 236.3 ps mean latency, 46.1 ps skew | sign-off's clocks check of the shard | cc3357d |
+| Flat timing of both levels | 0 ps, SS and FF, every mode | setup +34.5 ps at SS, hold +14.2 ps at FF, shift +700.8 ps at SS, every mode met | `checks/flat_timing.py` on the sign-off runs | cc3357d |
+| Static IR drop, shard's share | 0.5% at virus power (3.15 mV) | 1.80 mV (0.29%) at 27.80 mW | sign-off's ir check of the shard | cc3357d |
+| Static IR drop, top's grid | 1.9% at virus power (11.97 mV) | 9.80 mV (1.55%) | sign-off's ir check of the top | cc3357d |
+| Static IR drop at 1.25 times virus power, each shard instance with the top | 18.9 mV per rail | 14.50 mV on VDD (u_shard0), 13.87 mV on VSS (u_shard3) | `checks/ir_levels.py` on the sign-off runs | cc3357d |
+| SRAM power in the virus run | at least 3 mW (256x64) and 5 mW (256x128) | 3.018 mW and 5.023 mW at least | `checks/ir_map.py` on both sign-off runs | cc3357d |
+| Timing after the last grid change | setup and hold met | neither grid changed since release 1.0; met at both levels (rows above) | sign-off's slack check | cc3357d |
+| Slew, capacitance and fanout | slew at most 320 ps, clock slew 60 ps | both levels pass; worst data slew 310.4 ps in the shard and 286.0 ps at the top at SS; clock slew 50.3 ps in the shard, 53.7 ps at the top | sign-off's electrical and clocks checks | cc3357d |
+| Scan chains | at most 1,500 flops | shard 649 to 671 flops, 14 lock-up latches; top 1,426 to 1,464 in chains 0 to 3, 126 lock-up latches in all; all 20 chains shifting | `checks/scan_shift.py` at both levels | cc3357d |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass (the deck on 39 of the shard's 192 windows and 214 of the top's 1,066, as sign-off draws them); no routing marker | sign-off's drc, lvs and routing checks | cc3357d |
+| Power under the virus workload | (estimate) | shard 27.80 mW; top 123.58 mW with the four copies (top 12.36 mW) | sign-off's power check; `checks/virus.py` | cc3357d |
+| Whole sign-off run | SIGNOFF PASS at both levels | shard SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | sign-off runs of the build of the layout inputs of commit cc3357d | cc3357d |
 
 ## Building
 
@@ -103,15 +103,15 @@ Closed:
 - the shard's clock slew: a clock gate copy's group is split while its registers spread over more than 50 um (51.2 ps in sign-off, 93.2 ps before)
 - the top's gate copies driving their registers without the tree builder's levels, and its tree stage clearing the channels of the cells that it places (runs/top_gate_trees.rst)
 - the clock trunk at default width with a repeater halfway: the top signs off without the width-rule markers, the trunk round and the via-end step (SIGNOFF PASS, build of the layout inputs of commit ee27a1c, runs/trunk_default_width.rst)
+- the slew of the scan links that the tree stage's ordering makes or lengthens, repaired in that stage at both levels: the floorplan check passes all ten items at the top's global route and on its last database before fill (build of the layout inputs of commit cc3357d, runs/scan_slew_repair.rst)
 
-Open (the first two are in `signoff/pending` with their figure and cause):
+Open (in `signoff/pending` with its figure and cause):
 
-- the clock skew through the hierarchy: 117.1 ps against 100 ps on the signed-off top, on the pair from the event pipe's tick register `u_event_pipe.stage4_tick_q` to the clock pin of the row gate copy `g_lane[0].u_cmd_queue.g_row[2].u_row_gate.cell_copy3`, with the registers of both levels within 318.5 to 419.8 ps (runs/trunk_default_width.rst)
-- the channels: on the signed-off top the floorplan check fails its slew item at global route and on the last database before fill, on a scan link from the alert merge to the skid fence across the east channel (354.5 ps at SS on placement parasitics against 320 ps). The tree stage orders the scan chains and left the new links' slew to the global route's repair, whose estimate read this link at 315.2 ps. Commit cc3357d repairs slew in the tree stage of both levels; a trial at the top's global route passed the check with it, and both levels are to be laid out again with it
+- the clock skew through the hierarchy: 115.5 ps against 100 ps on the signed-off top, on the pair from the event pipe's tick register `u_event_pipe.stage4_tick_q` to the clock pin of the command-queue output gate copy `g_lane[0].u_cmd_queue.u_output_gate.cell_copy3`, with the registers of both levels within 306.4 to 411.1 ps (runs/scan_slew_repair.rst)
 
 Not done:
 
-- `make signoff` from a clean checkout has not been run on this flow. The layout of the mended RTL ran every stage in one build folder that started empty, at the layout inputs of commit 9f0db3c, with the shard at twelve threads from its tree stage (eight before) and the top at twelve; the top's latest build ran in the same folder from its tree stage, on the placement of the build of commit 3ec173c, at fourteen. Stages are stamped by the content of their inputs.
-- An ECO round of the top with its incremental route takes 36 to 76 minutes at twelve to fourteen threads (runs/rtl_repairs.rst, runs/trunk_default_width.rst), and the route's second pass barely lowers the markers before the third clears most of them. The top's build from its tree stage to its GDS took 4 hours 5 minutes at fourteen threads (build of the layout inputs of commit ee27a1c).
+- `make signoff` has not been run as one command from a clean checkout on this flow. Its steps ran one by one on the layout inputs of commit cc3357d in a build folder that started empty: `make final` of the shard, `make shard-views` and `make final` of the top at twelve threads, then both sign-off runs and the project's checks. Stages are stamped by the content of their inputs.
+- An ECO round of the top with its incremental route takes about an hour at twelve threads (runs/scan_slew_repair.rst), and the route's second pass barely lowers the markers before the third clears most of them. The top's build from its floorplan stage to its GDS took 4 hours 30 minutes at twelve threads, and the shard's from synthesis 50 minutes.
 - The lock-up latch is the kit's DLLx1 placed by the flow, not a wrapper in the RTL as the plan states.
 - DRC runs on a fifth of each level's windows, as sign-off draws them, and LVS traces the metal to the cells' pins, since the kit has no LVS deck.
