@@ -11,7 +11,7 @@ Each shard holds 1,024 live-order records and 512 keyed-state entries in six SRA
 
 **The flow** copies clock gates per group of registers at both levels, splits a group while its registers spread over more than 50 um, and lets every copy drive its registers without the tree builder's levels (runs/clock_gates.rst, runs/rtl_repairs.rst, runs/top_gate_trees.rst). It balances the top against the shards' measured register latency, gives registers on upper clock-tree nets a leaf buffer of their own and keeps a delay buffer at a shard's clock pin only where it brings the shard nearer the target (runs/clock_leaves.rst). It orders the scan chains after the tree with lock-up latches, keeps the top's channels for crossing-net repeaters at placement and again after the tree stage, and joins the ingress hold buffers, the port input buffers and the lock-up latches to their fences after the tree (runs/capture_fence.rst). The clock trunk runs from a buffer at the clock pin through a repeater halfway to the root, on a non-default rule of default width and double spacing (runs/trunk_default_width.rst); the ECO rounds route again the nets whose wire is cut inside their own pin (runs/drt1231.rst). The trunk round and the via-end step that the earlier double-width trunk needed (`flow/eco_trunk.tcl`, `flow/eco_via_ends.tcl` with `flow/via_ends.tcl`) stay in the tree outside the flow and CI; the Makefile of commit 0f7eb10 runs them as the top's stages 6_7_trunk and 6_8_ends. The tree stage of both levels repairs slew and load after the scan ordering, on the placement estimate, so the links that the ordering makes or lengthens meet the limits before the global route (runs/scan_slew_repair.rst).
 
-**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Placed areas at two multipliers (`make check-targets` and sign-off's placement check): the shard holds 3,462 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,144 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst). Commit 67169d7 corrected a comment of the event pipe; synthesis gives the same netlist at both levels.
+**RTL freeze** is declared at commit 0406ecd. After freeze, commit f0cc880 changed the shard's `DECAY_MULS` default from 4 to 2, for the review after the first full pass (doc/design_review.rst, rows C2 and C12): the plan sets the sizing parameter nearest the planned 24,000 cells, synthesis gave 23,826 shard cells at two against 31,514 at four, and the requirements allow a single key every sixth cycle at two multipliers (runs/synthesis.rst). The same commit brought the revised locked limits, with a hot-key goal of 6,000 cycles for 1,000 events and die-area goals for both levels. Areas of the final databases (`make check-targets`, build of the layout inputs of commit cc3357d): the shard holds 3,398 um2 of cells and 5,618 um2 of SRAM macros in a 156.546 x 112.32 um outline, and the top 4,004 um2 of cells, 1,404 um2 of SRAM macros and four shards in 401.004 x 250.64 um. Later RTL changes need a reason from a report, a review or a failing test. Commits bb4b59d, fac26d1 and fec0736 changed the RTL after freeze to mend three faults, each shown by a bench test that fails on the earlier RTL (runs/rtl_repairs.rst). Commit 67169d7 corrected a comment of the event pipe; synthesis gives the same netlist at both levels.
 
 ## Targets and results
 
