@@ -137,4 +137,4 @@ Project checks on the sign-off runs
 - The skew through the hierarchy is 115.5 ps: 1.6 ps under the 117.1 ps of the build of the layout inputs of commit ee27a1c, and 15.5 ps over the target of 100 ps, which stays missed (``checks/clock_tree.py`` exits 1 on it). The late end is the event pipe's tick register, the early end the clock pin of a command-queue output gate copy, whose registers stand one gate delay behind it. Insertion is 411.1 ps, within 595 ps.
 - Flat timing in every mode: func and mbist setup +34.5 ps at SS, hold +14.2 ps at FF; shift setup +700.8 ps at SS.
 - ``checks/targets.py`` passes: SLVT 23.0% in the shard, 9.1% at the top, 20.7% over the chip (125,835 cells); shard utilization 53.4%; both channels 7.97 um. ``checks/ir_map.py`` passes on both runs (SRAM power 3.018 and 5.023 mW at least). The top's chains 0 to 3 hold 1,426 to 1,464 flops, and the top has 126 lock-up latches in all, the shards' included.
-- ``checks/ir_top.py``, the older stand-in that ``make signoff`` also runs, was started after the others and had not finished when this record was written; it gives no figure here.
+- ``checks/ir_top.py``, the older stand-in that ``make signoff`` also runs, passes: worst drop 0.77% (VDD 4.82 mV, VSS 4.55 mV) against 1.9%, on the final database with the power of the top's sign-off run.
